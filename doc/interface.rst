@@ -89,7 +89,7 @@ are synchronous to ``ring_clk``.
    ring_data_in         in    16    register ring flit from the previous node
    ring_data_out        out   16    register ring flit to the next node
    scan_en              in    1     scan shift enable
-   test_mode            in    1     test mode (reset and clock gate bypass)
+   test_mode            in    1     test mode (reset synchronizer bypass)
    scan_in              in    16    scan chain inputs
    scan_out             out   16    scan chain outputs
    ==================== ===== ===== ==============================================
@@ -323,8 +323,8 @@ walk that read each of its four entries, from memory or the cache, at a time
 when no snoop of that line had been accepted ahead of it and left unanswered
 with an older value.
 
-7.2 Completions and invalidations (R3)
---------------------------------------
+7.2 Completions and invalidations
+---------------------------------
 
 Every completion and invalidation is numbered in the order in which the block
 creates it. An invalidation is presented at ``tlb_inv`` only after every
@@ -333,8 +333,8 @@ that depends on a killed line is never created after that line's
 invalidation: the walk restarts instead. The IOTLB therefore never holds a
 translation from a killed line once the line's invalidation is accepted.
 
-7.3 Snoop responses (R4, issue cases 1 and 3)
----------------------------------------------
+7.3 Snoop responses
+-------------------
 
 Snoop responses keep the order of their snoops, one for each snoop. A
 response is valid only after these invalidations have all been accepted at
@@ -373,7 +373,7 @@ A fill goes to an invalid way of its set, else to a victim. The victim is
 never a line that the oldest walk has read (rule 10). Removing a valid line
 kills it: walks of the same domain that read that line at that level
 restart, and one invalidation of kind 0 with cause 1 is queued. Walks of
-other domains are not restarted by a replacement (issue case 5).
+other domains are not restarted by a replacement.
 
 7.6 Virtual aliasing
 --------------------
@@ -381,13 +381,13 @@ other domains are not restarted by a replacement (issue case 5).
 An invalidation of kind 0 drops the whole domain. A table line that is
 reached under two virtual bases, at one time or one after the other, is
 therefore covered, and software never has to invalidate the IOTLB for a
-table write that the fabric snoops (issue case 2).
+table write that the fabric snoops.
 
 7.7 Recursive tables
 --------------------
 
 A table line that is walked at two levels of one domain is cached as two
-copies, one for each level, and the walk completes (issue case 6).
+copies, one for each level, and the walk completes.
 
 8 Resets
 ========

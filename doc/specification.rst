@@ -1,0 +1,670 @@
+.. ----------------------------------------------------------------------
+.. specification.rst: function, clocking, floorplan and budgets of pwc
+.. ----------------------------------------------------------------------
+
+==========================
+Prospero-PWC specification
+==========================
+
+1 Design
+========
+
+Prospero-PWC is the coherent page-table walk cache of one I/O MMU. The
+server SoC has four I/O hubs, each with one IOMMU and one copy of this block.
+The block takes walk requests from the IOTLB miss path, walks four-level page
+tables through a cache of 64-byte table lines in four banks, reads missing
+lines over an AXI4 read master and returns one completion for each request.
+
+The cache is kept coherent with host writes. A host write to a cached table
+line arrives as a snoop from the coherent fabric. The block kills every cached
+copy of the line, restarts the walks that used it and sends an invalidation to
+the IOTLB before it answers the snoop. Software therefore never invalidates the
+IOTLB after writing a page table that the fabric snoops.
+
+The block is implemented in ASAP7 as one flat level, ``pwc`` (top module
+``pwc_top``), at 1.2 GHz at the SS corner (0.63 V, 100 C), with hold also
+signed off at FF. The four banks are identical but are not hardened on their
+own, because the crossbar, the fill bus and the kill broadcast all run between
+the banks and the walker pool.
+
+Table 1 gives the main figures.
+
+.. table:: Table 1. Main figures
+
+   ====================== ==========================================================
+   item                   value
+   ====================== ==========================================================
+   core clock             1.2 GHz (0.833 ns), half the DDR5-4800 memory clock
+   walkers                WALKERS, 40 by default, 16 to 48 accepted
+   cache                  4 banks of 4 ways and 64 sets, 1,024 lines of 64 bytes
+   walk rate              min(1, WALKERS/32) fully hitting walks per cycle
+   snoop rate             one per cycle, alongside the walks
+   hit latency            7 cycles per level without contention, at most 8
+   size                   about 80,000 placed instances and 32 SRAM macros
+   ====================== ==========================================================
+
+The ports, transfer formats, registers, ordering rules and resets as seen at
+the ports are given in the interface specification. The units, their internal
+interfaces and the lookup loop stage by stage are given in the
+microarchitecture description.
+
+2 Function
+==========
+
+A walk request enters the 64-entry intake queue and is handed to a free
+walker. The walker presents one lookup for each level, starting at the root
+table. Every walker reaches all four banks through the crossbar, and each bank
+has its own round-robin arbiter. The bank of a line is chosen by the low two
+bits of its line address after the remap that the bank disables set (the
+interface specification, sections 5.1 and 6.3).
+
+On a hit the bank reads the hit way, selects the 64-bit entry, checks its
+permissions and returns the next table's line address to the walker. After
+four levels, or at the first entry that faults, the walker returns a
+completion. On a miss the bank allocates one of its four miss-status
+registers, the fill unit reads the line with one 512-bit AXI4 beat, and the
+bank installs it. The walkers that waited for the line then present their
+lookups again. Lines are held clean, and the accessed and dirty bits are
+updated outside the block.
+
+Snoops arrive at one per cycle. Each is compared with the duplicate tags and
+the miss-status registers of its bank. Kills produce invalidations, which are
+queued in a 32-entry invalidation queue and presented to the IOTLB. The
+16-bit register ring carries the enables, the bank disables and the parity
+error log.
+
+3 Clocks, resets and modes
+==========================
+
+The block has two clocks, listed in Table 2. Setup uncertainty is 25 ps and
+hold uncertainty 5 ps (10 ps at B0), with 5% on-chip variation early and late
+on cells and nets.
+
+.. table:: Table 2. Clocks
+
+   ========= ========= =================== ==========================================
+   clock     port      period              drives
+   ========= ========= =================== ==========================================
+   clk       clk       0.833 ns (1.2 GHz)  every register except the ring node
+   ring_clk  ring_clk  5.0 ns (200 MHz)    the ring node, asynchronous to clk
+   ========= ========= =================== ==========================================
+
+Sign-off times the three modes of Table 3.
+
+.. table:: Table 3. Modes
+
+   ======== =================================== ======= =========
+   mode     clocks                              scan_en test_mode
+   ======== =================================== ======= =========
+   func     clk 0.833 ns, ring_clk 5.0 ns       0       0
+   shift    clk and ring_clk 10 ns (100 MHz)    1       1
+   capture  clk and ring_clk 10 ns (100 MHz)    0       1
+   ======== =================================== ======= =========
+
+Each clock domain has its own active-low reset, ``rst_n`` for clk and
+``ring_rst_n`` for ring_clk, and both edges of each pass a synchronizer of its
+own domain. Assertion is synchronized as well as release, because an
+asynchronous assertion would change ready and valid outputs in mid-cycle,
+where the IOTLB or the fabric could take them as a transfer. Registers that
+drive a ready or valid output clear one cycle before the logic behind them, so
+no port accepts a transfer while that logic is in reset. Every register resets
+synchronously, since no ASAP7 scan flip-flop has an asynchronous reset. The
+structure is described in the microarchitecture description, section 2. The
+outcome of each reset and their minimum lengths, which count the synchronizer
+stages and the early cycle of the port registers, are given in the interface
+specification, section 8.
+
+4 Memories
+==========
+
+The block holds the 32 macros of Table 4. Macro area is 41,817 um2.
+
+.. table:: Table 4. Macros
+
+   =================== ===== ================== ============== ==========================================
+   use                 count kit macro          size (um)      organization
+   =================== ===== ================== ============== ==========================================
+   intake queue        2     fakeregfile_64x64  8.36 x 28.0    64 entries of 128 bits, one half in each
+   invalidation queue  2     fakeregfile_32x46  6.08 x 16.8    32 entries of 92 bits, one half in each
+   bank data           16    fakeram_256x128    16.72 x 84.0   four per bank, each one 128-bit quarter of
+                                                               every line, address {set, way}
+   lookup tag          4     fakeram7_64x256    33.25 x 46.8   one per bank, one row per set
+   snoop tag           8     fakeram7_64x256    33.25 x 46.8   two per bank, duplicate tags and reverse map
+   =================== ===== ================== ============== ==========================================
+
+The tag rows are laid out as in Table 5, with way w in the bits given. The
+tag is the line address LA[45:8] with LA[1:0] appended, 40 bits, so that two
+lines that the remap sends to one bank stay distinct. Parity is the XOR of
+the other 59 bits of the lookup-tag field. The reverse map stores no virtual
+base, because every invalidation of a copy covers its whole domain (rule 1).
+
+.. table:: Table 5. Tag rows
+
+   ================= ============== ====================================== ===========
+   macro             bits of way w  field                                  used bits
+   ================= ============== ====================================== ===========
+   lookup tag        60w+59:60w     {parity, domain 16, level 2, valid,    240 of 256
+                                    tag 40}
+   duplicate tag     40w+39:40w     tag 40                                 160 of 256
+   reverse map       18w+17:18w     {domain 16, level 2}                   72 of 256
+   ================= ============== ====================================== ===========
+
+The valid bits that the pipelines use are flip-flops beside the tags, one
+64 x 4 array per bank that both pipelines read, so that a kill, a flush or a
+reset takes effect in one cycle without a macro write. The valid field of
+the lookup-tag row is written at install and is covered by parity.
+
+The kit's fakeram Liberty is a typical view only, with 218 ps from clock to
+output and 50 ps setup and hold at every corner. Every macro therefore
+carries a 10% derate, and every figure in this document that depends on
+macro timing is marked as an estimate. The kit ships a stub for
+fakeram7_64x256 and models with wrong ports for both fakeregfiles, so the
+project writes the simulation models of these three.
+
+5 Coherence rules
+=================
+
+These rules are the block's behaviour toward walks, snoops and the IOTLB.
+The protocol models of section 11 check them. A cached copy is named by its
+line address, domain and level.
+
+1. A copy that leaves the cache is killed, whatever the reason. Table 6 gives
+   the walkers that each kind of kill restarts and the invalidations that it
+   queues. An invalidation of kind 0 drops every translation of its domain
+   at the IOTLB, so one table line reached under several virtual bases is
+   covered with no help from software.
+2. A kill resolves in one cycle at the walker pool, where every walker
+   compares it and sets its restart flag. The bank clears the valid bit no
+   later than that cycle, so a lookup either sees the copy invalid or is
+   caught by the walker's compare.
+3. A fill installs in one cycle in both pipelines of its bank. The tag macros
+   have no write mask, so the install writes back the rows that it read with
+   its own way merged in, and sets the valid bit in the same cycle. Installs
+   of one bank never overlap between their row read and their write.
+4. A miss-status register stays visible to snoops until every snoop that read
+   the duplicate tags before its install has been compared. A snoop that
+   matches it before the install cancels the fill, which is then never
+   installed, and the waiting walkers restart. A match after the install
+   kills the new way.
+5. No AXI read of a line is issued while a snoop of that line waits for its
+   response to be accepted. The fabric must return the data of the snooped
+   write for every read issued after that response.
+6. A bank never holds one copy twice. A miss that matches a miss-status
+   register of the same line, domain and level waits for that fill and issues
+   no second read. A miss of the same line for another domain or level reads
+   it separately.
+7. A line may be cached once for each domain and level that walks it, so a
+   snoop, which matches on the line address alone, can hit up to four ways.
+   One kill event with a way mask covers them all.
+8. A completion is numbered in the cycle it leaves its walker, and the walker
+   is free from then on. Each invalidation records the number of the last
+   completion that had left a walker when its kill resolved, and is
+   presented at ``tlb_inv`` only after that completion has been accepted at
+   ``tlb_cpl``. A walker whose copy is killed before its completion leaves
+   restarts instead.
+9. A snoop response is sent only after two sets of invalidations have been
+   accepted at ``tlb_inv``: those that the snoop caused, and every
+   invalidation queued or pending when the snoop is compared, whatever its
+   cause, the invalidations of a flush and of a core reset included.
+   Responses keep the order of their snoops. A bank accepts a lookup or a
+   snoop only while its kill queue can hold the kill that it may cause, and
+   a kill leaves the kill queue only while the invalidation queue can hold
+   four invalidations, so neither queue overflows.
+10. The enables and bank disables cross from ring_clk through a handshake. A
+    change is applied while walks are held. It cancels every fill in flight,
+    restarts every walker and flushes the cache under rule 1. After a core
+    reset the clk side fetches the present values through the same handshake,
+    and accepts no request and issues no read until they arrive.
+11. Replacement never evicts a copy that the oldest walk has read. With the
+    restart rule of Table 6 the oldest walk therefore completes unless the
+    host writes its tables, a parity error occurs or the cache is flushed.
+
+Table 6 lists the kills.
+
+.. table:: Table 6. Kills
+
+   ===================== ================================================ =======================================
+   cause                 walkers restarted                                invalidations queued
+   ===================== ================================================ =======================================
+   snoop hit             every walker that holds the line address in a    one of kind 0, cause 0, for each killed
+                         line slot or its lookup in flight, any domain    copy
+                         and level
+   replacement           walkers of the copy's domain that read that      one of kind 0, cause 1
+                         line at that level
+   parity error          every walker                                     one of kind 1, cause 2
+   flush or change       every walker                                     one of kind 1, cause 3
+   core reset            every walk is abandoned                          one of kind 2, cause 3, after the reset
+   ===================== ================================================ =======================================
+
+A snoop that only cancels a fill in flight kills no copy and queues no
+invalidation, but the walkers that waited for the fill restart.
+
+6 Pipeline and throughput
+=========================
+
+A lookup takes 7 cycles without contention, from the cycle in which the
+walker presents it to the cycle in which the walker can present the next
+level. The stages are given in the microarchitecture description, section 4.
+The response is loaded straight into the walker's request register, each
+walker has a next-request register that the intake fills while the walk runs,
+and a completion leaves in the cycle of the last response. Allocation and
+completion therefore add no cycles to the loop.
+
+A fully hitting walk makes four lookups and takes 4 x 7 = 28 cycles, so the
+pool completes at most WALKERS/28 walks per cycle. Each bank completes one
+lookup per cycle, so the four banks complete at most four lookups, one walk,
+per cycle. The block's rate is therefore at most min(1, WALKERS/28).
+
+The target is min(1, WALKERS/32), which the requirements give as one walk per
+cycle at 40 walkers and one every two cycles at 16. The figure 32 is 4 x 8,
+the rate of a pool whose lookups each take the full 8 cycles that the
+requirements allow, so the 7-cycle loop leaves 8/7, about 14%, for
+conflicts at the arbiters. One walk per cycle equals the total capacity of
+the banks and is reached only where every bank is busy in every cycle. The
+workload run that measures it therefore lays out its page tables in lock
+step, with the table line of each level in a bank of its own. A second run
+with a random layout records its rate as a figure of its own. Table 7 gives
+the figures.
+
+.. table:: Table 7. Walk rate
+
+   ======= ============ =========== ====================
+   WALKERS WALKERS/28   bank limit  target
+   ======= ============ =========== ====================
+   16      0.571        1           0.500
+   32      1.143        1           1.000
+   40      1.429        1           1.000
+   48      1.714        1           1.000
+   ======= ============ =========== ====================
+
+Lookups and snoops use separate macros, so neither takes cycles from the
+other, and the snoop pipeline accepts one snoop per cycle. A fill stalls its
+bank's lookups and snoop intake while it installs (the microarchitecture
+description, section 5.3). The workload run measures with every line resident
+and presents a snoop to an uncached line in every cycle.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle, 3:2 wide, at 56% utilization, counted as
+standard-cell and macro area over core area at the first placement. It is
+computed from the measured cell area and fixed at RTL freeze. With A the
+core area, W its width and H its height:
+
+* A = (cell area + 41,817 um2) / 0.56
+* W = sqrt(1.5 A), rounded up to a whole number of 9.6 um columns (section
+  7.4)
+* H = W / 1.5, rounded to a whole number of row pairs (0.54 um).
+
+Table 8 gives the outline for the planned cell area of about 13,000 um2,
+which is 80,000 instances at about 0.16 um2 each. The measured area replaces
+it at the first placement.
+
+.. table:: Table 8. Planned outline
+
+   ==================== ================================
+   item                 value
+   ==================== ================================
+   cell area            13,000 um2 (estimate)
+   macro area           41,817 um2
+   core area            97,888 um2 before rounding
+   core                 384.0 x 255.96 um (40 columns,
+                        948 rows)
+   utilization          55.8% after rounding
+   ==================== ================================
+
+7.2 Macro placement
+-------------------
+
+Each bank takes one quadrant, with its seven macros against the north edge
+(banks 0 and 1) or the south edge (banks 2 and 3). The data macros sit toward
+the centre, beside the walker pool and the fill bus. The lookup-tag macro is
+next to them, and the two snoop-tag macros stand at the west edge (banks 0
+and 2) or the east edge (banks 1 and 3). The walker pool and the crossbar fill
+the middle band. The intake and invalidation queues sit on the west edge
+between the snoop-tag macros, the fill and snoop logic on the east edge, and
+the ring node on the south edge. The arrangement is sketched below.
+
+::
+
+                                     north
+   +---------------------------------------------------------------------+
+   | SA0 | LT0 | D0 D0 | D0 D0 | D1 D1 | D1 D1 | LT1 |               SA1 |
+   | SB0 |     | bank 0 logic  | bank 1 logic  |     |               SB1 |
+   | intake, invq       walker pool and crossbar       fill and snoop    |
+   | SB2 |     | bank 2 logic  | bank 3 logic  |     |               SB3 |
+   | SA2 | LT2 | D2 D2 | D2 D2 | D3 D3 | D3 D3 | LT3 |               SA3 |
+   +---------------------------------------------------------------------+
+    west (IOTLB)            south (ring, scan, clocks)       east (fabric)
+
+   D data, LT lookup tag, SA and SB snoop tags (duplicate tags, reverse map)
+
+At the planned outline the north row holds 266.8 um of macro width in 384 um,
+which leaves about 117 um for the pin channels and the gaps between bank
+logic. Each edge column holds two snoop-tag macros (93.6 um) in each half of
+the 256 um height, which leaves a middle band of about 68 um for the queues
+and the port logic. If the quadrants do not fit at the measured area, the
+floorplan study rearranges them before any synthesis setting is changed.
+
+Every fakeram pin is on the left edge of the macro in M4, and each macro
+blocks M1 to M4. Macros therefore stand in mirrored pairs, MY beside R0 on
+the north side and R180 beside MX on the south side, with their pin edges
+facing a shared channel. A pin edge never faces the die edge or the back of
+another macro, so the snoop-tag macros face the inside of the block. Every
+macro lies on the manufacturing grid and is placed by a script that finds it
+by its instance name (the microarchitecture description, section 1).
+
+7.3 Pins
+--------
+
+The pins are placed by edge as in Table 9, each interface in one group near
+the logic that serves it, and every bus in bit order.
+
+.. table:: Table 9. Pin edges
+
+   ======= ================================================= ===== =================
+   edge    interfaces                                        pins  layers
+   ======= ================================================= ===== =================
+   west    IOTLB requests, completions, invalidations        354   M4, M6
+   east    fabric snoops and responses, AXI4 read master     663   M4, M6
+   south   register ring, scan, clocks and resets            70    M5, M7
+   north   none                                              0
+   ======= ================================================= ===== =================
+
+The 663 east pins need a pitch of 0.38 um over the whole edge, about six M6
+tracks each. Where a pin faces a macro it uses M6, which the macros do not
+block. South pins on M7 lie outside the reserved stripes of section 7.4.
+
+7.4 Routing layers and M7 reservation
+-------------------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. Macros block M1 to
+M4, so the crossbar and the 512-bit fill bus cross them on M5 to M7. The fill
+bus is one bus shared by the four banks' data macros.
+
+A third of the M7 tracks is reserved for top-level nets that cross the block,
+by routing blockages in evenly spaced vertical stripes. No shape of any net,
+supply included, lies on a reserved track. M6 and M8 both run horizontally,
+so the power grid reaches from M8 down to M6 only through M7. The reserved
+stripes and the power columns therefore share one pitch, and M7 straps and
+their via stacks stand only in the unreserved part of each column. Table 10
+gives the column.
+
+.. table:: Table 10. M7 column
+
+   ============================ =============================================
+   item                         value
+   ============================ =============================================
+   M7 track pitch               0.064 um
+   column pitch                 9.6 um, 150 tracks
+   reserved stripe              tracks 0 to 49, 3.2 um (one third)
+   VDD strap                    0.544 um, centred on track 62
+   VSS strap                    0.544 um, centred on track 137, 4.8 um east
+   tracks blocked by straps     11 each, with 0.072 um wide-metal spacing
+   signal tracks                78 of 150, 52%
+   ============================ =============================================
+
+The signal budget of M7 is thus two thirds of its tracks less the power
+tracks, 52%. Columns start at the west edge of the core, and the core width
+is a whole number of columns.
+
+7.5 Power grid and bumps
+------------------------
+
+The grid runs from rails on M1 and M2 up to a mesh on M8 and M9, as Table 11
+gives. Pitches are for one supply, and VDD and VSS straps alternate at half
+the pitch.
+
+.. table:: Table 11. Power grid
+
+   ====== ============ ========== ========== =============================================
+   layer  direction    width (um) pitch (um) connects
+   ====== ============ ========== ========== =============================================
+   M1, M2 horizontal   0.018      0.54       cell rails on the row edges
+   M5     vertical     0.12       4.8        rails below and the macros' M4 supply pins
+   M6     horizontal   0.288      5.4        M5 straps
+   M7     vertical     0.544      9.6        M6 and M8, only in unreserved column parts
+   M8     horizontal   1.6        9.6        M7 and M9
+   M9     vertical     1.6        9.6        M8, and the bumps
+   ====== ============ ========== ========== =============================================
+
+The M5 pitch is chosen so that at least one VDD and one VSS strap cross every
+macro, the narrowest being 6.08 um wide.
+
+The mesh is fed from bumps on M9, each on a crossing of M8 and M9 straps of
+its own supply. Each supply's bumps form a square array at a 48 um pitch (five
+columns), and the two arrays are offset by 24 um in both directions, so
+neighbouring bumps of opposite supplies are 33.9 um apart. The rows are placed
+symmetrically about the core's centre. On the planned outline this gives 40
+VDD and 48 VSS bumps, about 5 mA each. Section 9 derives the pitch.
+
+8 Timing budgets
+================
+
+8.1 Cycle
+---------
+
+Of the 833 ps cycle, 25 ps of setup uncertainty leave 808 ps, and the 5% late
+derate leaves 808 / 1.05 = 770 ps. The early derate on the clock branches that
+launch and capture do not share takes a few picoseconds more, so about 765 ps
+of cell and wire delay at SS is available between registers. Every port of
+the block is registered with at most buffers between pin and register, so
+each internal path keeps that whole budget.
+
+8.2 Ports
+---------
+
+The outside delay of each port is set by its neighbour, and the block keeps
+the rest of the cycle for the path between the pin and its register, as
+Table 12 gives. Budgets count from the mean clock arrival at the registers,
+so port registers are clocked close to that mean.
+
+.. table:: Table 12. Port budgets
+
+   ======================= ========== ========= ================= ================
+   ports                   period     outside   inside, after     inside, after
+                                                uncertainty       5% derate
+   ======================= ========== ========= ================= ================
+   ``tlb_*``               833 ps     333 ps    475 ps            452 ps
+   ``snp_*``, ``axi_*``    833 ps     458 ps    350 ps            333 ps
+   ``ring_data_*``         5,000 ps   2,500 ps  2,475 ps          2,357 ps
+   ======================= ========== ========= ================= ================
+
+The IOTLB is an adjacent neighbour, and the fabric's mesh stop lies across
+the die, hence the larger outside share. The scan ports take the IOTLB budget
+in func, since the last register of each chain drives its output.
+
+8.3 Macro timing
+----------------
+
+All figures in Table 13 rest on the typical-only macro views and are
+estimates.
+
+.. table:: Table 13. Macro timing at SS (estimates)
+
+   ======================================= ===================================
+   item                                    value
+   ======================================= ===================================
+   clock to output, with 10% derate        218 x 1.1 = 240 ps
+   setup and hold                          50 ps
+   clock offset of the macros              about 40 ps at FF, 76 ps at SS
+   path from a register into a macro       765 - 50 - 76 = about 640 ps
+   path from a macro to a register         765 + 76 - 240 = about 600 ps
+   ======================================= ===================================
+
+A macro read takes about a third of the cycle, so macro outputs are
+registered in the stage that reads them.
+
+8.4 Clock tree and hold
+-----------------------
+
+The macros' 50 ps hold applies to 5,868 macro input pins, not counting
+clocks: 138 on each of the 16 data macros, 264 on each of the 12 tag macros,
+142 on each intake macro and 104 on each invalidation-queue macro.
+
+On one balanced tree a path from a register into a macro needs 50 ps of
+hold plus 10 ps of uncertainty at B0, 60 ps in all. In the kit's FF Liberty
+a flip-flop gives about 23 ps from clock to output and a BUFx2 adds 9 to
+15 ps, so each pin needs 2 to 3 buffers once wire delay is counted. That is 11,736 to 17,604 buffers of 0.0729 um2,
+856 to 1,283 um2, or 6.6% to 9.9% of the planned 13,000 um2 of cells, before
+any other hold repair and against a cap of 7%.
+
+The macros' clock pins are therefore on a branch of their own, clocked ahead
+of the registers by an offset that the flow derives at FF. An offset of
+60 - 23 = 37 ps, rounded to about 40 ps, meets the macros' hold from a bare
+flip-flop. The paths into macro inputs give up that offset at SS, where it
+grows to about 76 ps with the cell delays, and Table 13 shows that they have
+the slack for it. The delay cells of the kit are freed for hold repair only.
+
+The hold-buffer budget at B0's 10 ps, as a share of cell area, is given in
+Table 14. It rests on the typical-only macro views and is an estimate.
+
+.. table:: Table 14. Hold-buffer budget at 10 ps (estimate)
+
+   ===================================== ============= =========== =====
+   item                                  buffers       area (um2)  share
+   ===================================== ============= =========== =====
+   macro inputs, at most one each        5,868         428         3.3%
+   register paths                        about 4,800   351         2.7%
+   reserve                                             131         1.0%
+   total, against the cap of 7%                        910         7.0%
+   ===================================== ============= =========== =====
+
+The paths expected to bind setup are the kill compare over the whole walker
+pool, the arbiters over all walkers, the tag compare with parity, and the
+wires between the quadrants.
+
+8.5 B0 margins
+--------------
+
+B0 raises hold uncertainty to 10 ps and lowers the data-net transition limit
+to 75 ps. It is made as an ECO on the routed A0 database, with the clock tree,
+macros, pins, power grid and scan order frozen. A0 signs off to its own
+constraints, but its flow repairs toward B0 so that the ECO stays small, as
+Table 15 gives.
+
+.. table:: Table 15. A0 repair targets and B0 limits
+
+   ============================== ============= ================= =============
+   item                           A0 sign-off   A0 flow repairs   B0 sign-off
+                                                to
+   ============================== ============= ================= =============
+   hold uncertainty               5 ps          10 ps             10 ps
+   data-net transition            100 ps        75 ps             75 ps
+   clock-net transition           60 ps         60 ps             60 ps
+   ============================== ============= ================= =============
+
+The ECO may add, resize or move at most 5% of instances, 4,000 at 80,000,
+none by more than 5 um (about 18 rows or 92 sites). The routed A0 database,
+timed under B0's constraints before any edit, should fail on no more than
+about 1% of instances (800). Each failure costs one added or resized cell,
+and allowing three displaced neighbours for each, 800 failures use 3,200
+changes, 4% of the allowance. A0's placement keeps a band 5 um wide along
+every macro pin edge at most 80% full. One buffer for each of a data
+macro's 138 inputs needs 10 um2 of that band's 420 um2, so the ECO can place
+its buffers within its 5 um move limit. The ECO keeps setup at or above zero
+with the SLVT share unchanged, and hold buffers stay under 7% of cell area.
+
+9 Power and static IR drop
+==========================
+
+Static drop is at most 3% of 0.63 V, 18.9 mV, on each rail at SS. Table 16
+gives the power that the drop is computed from. Cell power is an estimate of
+about 1 uW for each instance at 1.2 GHz, until the workload run gives its
+figure.
+
+.. table:: Table 16. Power at SS
+
+   ================== ===== ============= ==========
+   item               count power each    total
+   ================== ===== ============= ==========
+   data macros        16    2.0 mW        32 mW
+   tag macros         12    1.5 mW        18 mW
+   queue macros       4     0.5 mW        2 mW
+   cells (estimate)                       80 mW
+   total                                  132 mW
+   ================== ===== ============= ==========
+
+At 0.63 V the total is 210 mA on each rail, 2.14 A/mm2 over the planned core.
+The macros draw about as much for their area as the cells, so the load is
+taken as uniform. M8 and M9 are taken at 0.4 ohm per square, the value
+that sign-off extracts with, so a 1.6 um strap every 9.6 um gives each supply
+a sheet of 0.4 x 9.6 / 1.6 = 2.4 ohm per square in each direction.
+
+The bump pitch follows from the drop of that sheet between bumps. Each
+supply's bumps form a square array, and the two arrays are offset by half a
+pitch in both directions. A bump then lands on a strap of its own supply only
+where the pitch is an odd multiple of 9.6 um, which leaves 28.8, 48.0 and
+67.2 um as the candidates. A model of one supply's M8 and M9 straps over the
+whole planned core, with open edges and the rows centred, gave the drops of
+Table 17. The grid below M8 adds about 2 mV by hand estimate (rails, M5 to M7
+straps and their vias, each 0.1 to 0.7 mV), or 2.6 mV at the higher power.
+
+.. table:: Table 17. Static drop by bump pitch, worst supply (estimates)
+
+   ========== ============= ========== ============ ===================
+   bump pitch bumps, VDD    mesh drop  mesh drop,   total at cells
+              and VSS                  cells +50%   +50%, share of limit
+   ========== ============= ========== ============ ===================
+   28.8 um    126 and 117   3.2 mV     4.1 mV       6.7 mV, 35%
+   48.0 um    40 and 48     7.6 mV     9.9 mV       12.5 mV, 66%
+   67.2 um    24 and 24     14.3 mV    18.6 mV      21.2 mV, 112%
+   ========== ============= ========== ============ ===================
+
+The pitch is 48 um, the coarsest that stays within the limit if the cells
+draw 50% more than the estimate. At the estimate the worst supply, VDD, drops
+about 7.6 + 2 = 9.6 mV, half the limit. Each bump carries about 5 mA. The
+static IR drop run on the routed layout, with the workload's power and these
+bump positions as sources, is the measure.
+
+10 Size and physical targets
+============================
+
+The walker count moves the size most. About 30,000 cells lie outside the
+walkers and each walker adds about 1,250, so the size is 30,000 + 1,250 x
+WALKERS: 50,000 at 16, 80,000 at 40 and 90,000 at 48. The first synthesis
+counts the cells and the run records keep the figure. WALKERS is then set
+within 16 to 48 to come nearest 80,000 placed instances.
+
+Table 18 gives the remaining physical targets.
+
+.. table:: Table 18. Physical targets
+
+   ======================= ====================================================
+   item                    target
+   ======================= ====================================================
+   Vt mix                  SLVT at most 25% of cells, LVT the base flavour for
+                           flip-flops and the clock tree, RVT allowed
+   data-net transition     100 ps at A0 (repaired to 75 ps), 75 ps at B0
+   clock-net transition    60 ps at every pin of the tree, every corner and mode
+   hold buffers            under 7% of cell area at B0
+   scan                    full scan, 16 chains shifted at 100 MHz, chains
+                           balanced, ``scan_en`` on every clock gate's test
+                           enable
+   utilization             56% at the first placement
+   ======================= ====================================================
+
+Each chain holds the registers of one clock, or passes from one clock to the
+other through a lockup latch. The scan chains are stitched by location after the first
+global placement, and their order is frozen for B0.
+
+11 Verification
+===============
+
+Two protocol models check the rules of section 5 before the bank and walker
+RTL is written, at the smallest size at which requests collide. The message
+model covers walkers, banks, fills, snoops, kills, completions and
+invalidations. The pipeline model covers one bank's lookup, snoop and fill
+stages cycle by cycle, with the valid array, the miss-status registers and
+the kill queue. Both check ownership, data, order and deadlock, and each
+counterexample becomes a bench test.
+
+The workload run of the testbench prints the figures walkers, walks,
+window_cycles and snoops, the random-layout run prints random_walks and
+random_window_cycles, and the latency run prints hit_latency_cycles. The
+sign-off limits hold the walk rate to min(1, WALKERS/32), the snoop rate to
+one per cycle and the hit latency to 8 cycles. The design review lists the
+faults that shaped the rules and the test or run that covers each.
