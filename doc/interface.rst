@@ -252,8 +252,9 @@ or write frame with hop 0 is taken by this node: it leaves as a response
 frame with op 2 or 3, hop 0 and the same address. The data of a read
 response is the register's value, and the data of a write response repeats
 the written data. Response frames and idle flits pass unchanged. While
-``ring_rst_n`` is low, and for the first cycle after, ``ring_data_out`` is 0
-and the node drops what arrives.
+``ring_rst_n`` is low, from the third ``ring_clk`` edge after it falls
+until the second edge after it rises, ``ring_data_out`` is 0 and the node
+drops what arrives.
 
 6.2 Register map
 ----------------
@@ -302,11 +303,12 @@ answered with 0 (no line can be cached).
 CTRL, BANKDIS and PERR cross between ``ring_clk`` and ``clk`` through a
 handshake that the core side repeats continuously. A ring write takes effect
 in the core at most 64 ``clk`` plus 16 ``ring_clk`` cycles after its write
-response leaves the node. STATUS[0] is set once a handshake has carried the
+response leaves the node, while ``tlb_inv`` and ``tlb_cpl`` are not held
+back. STATUS[0] is set once a handshake has carried the
 present values.
 
 Any change of enable or BANKDIS is applied with walks held. The block stops
-presenting lookups and snoops, waits until its pipelines are empty, then
+presenting lookups, holds ``snp_req_ready`` at 0, waits until its pipelines are empty, then
 performs a flush (section 6.2) and applies the new values, and only then
 resumes. A write that leaves the values as they were changes nothing.
 
@@ -346,7 +348,9 @@ response is valid only after these invalidations have all been accepted at
   flush and of a core reset.
 
 While a snoop of a line waits for its response to be accepted, the block
-issues no AXI read of that line. The fabric must return, for every read
+presents no new AXI read of that line. A read that is already presented at
+``axi_ar`` when the snoop is accepted may still transfer; its data is then
+dropped and the line is read again. The fabric must return, for every read
 issued after a snoop response, the data written by that snoop's host write.
 
 7.4 Lines met by several requests
@@ -396,9 +400,9 @@ copies, one for each level, and the walk completes.
 --------------
 
 ``rst_n`` is asserted and released synchronously to ``clk`` inside the block:
-both edges pass a two-stage synchronizer, so ``clk`` must run while
-``rst_n`` is low. Two ``clk`` edges after ``rst_n`` falls, every ready and
-valid output on ``clk`` is 0; one edge later the rest of the core is in
+both edges pass a synchronizer, so ``clk`` must run while ``rst_n`` is
+low. From the third ``clk`` edge after ``rst_n`` falls every ready and valid
+output on ``clk`` is 0, and from the fourth the rest of the core is in
 reset. ``rst_n`` must stay low for at least 8 ``clk`` cycles.
 
 ``rst_n`` is also the ARESETn of the AXI port and the reset of the fabric's

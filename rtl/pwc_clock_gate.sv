@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------
+// pwc_clock_gate.sv: integrated clock gate cell wrapper
+// ----------------------------------------------------------------------
+
+module pwc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
