@@ -5,7 +5,7 @@
 package pwc_pkg;
 
   // Sizes
-  localparam int WALKERS_DEFAULT = 40;
+  localparam int WALKERS_DEFAULT = 16;
   localparam int BANKS       = 4;
   localparam int WAYS        = 4;
   localparam int SETS        = 64;
