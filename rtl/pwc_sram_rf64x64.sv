@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------
+// pwc_sram_rf64x64.sv: wrapper of the 64x64 two-port register file
+// ----------------------------------------------------------------------
+
+module pwc_sram_rf64x64 (
+  input  logic        clk,
+  input  logic        we,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        re,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  // Both ports on clk, whole-word writes
+  fakeregfile_64x64 u_ram (
+    .wclk      (clk),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
