@@ -37,7 +37,7 @@ The sizing parameter is listed in Table 1. It is the only parameter of
    ========= ======= ======== ==========================================
    name      default range    meaning
    ========= ======= ======== ==========================================
-   WALKERS   40      16 to 48 walks in progress at once
+   WALKERS   16      16 to 48 walks in progress at once
    ========= ======= ======== ==========================================
 
 3 Ports
@@ -220,8 +220,9 @@ level above, do not cover the requested access (status 2). The level field
 of the completion then names that entry's level. A request that asks for
 neither read nor write is checked for presence only.
 
-A read answered with ``axi_rresp`` 2 or 3 ends every walk that waits for that
-line with status 3, with the level of the line. Such a line is not cached.
+A read answered with ``axi_rresp`` 2 or 3 is not cached. The first walk that
+then looks the line up ends with status 3, with the level of the line. Every
+other walk that waited for the read reads the line again.
 
 6 Registers
 ===========
@@ -348,9 +349,9 @@ response is valid only after these invalidations have all been accepted at
   flush and of a core reset.
 
 While a snoop of a line waits for its response to be accepted, the block
-presents no new AXI read of that line. A read that is already presented at
-``axi_ar`` when the snoop is accepted may still transfer; its data is then
-dropped and the line is read again. The fabric must return, for every read
+presents no new AXI read of that line from the second ``clk`` edge after the
+snoop is accepted. A read presented earlier may still transfer; its data is
+then dropped and the line is read again. The fabric must return, for every read
 issued after a snoop response, the data written by that snoop's host write.
 
 7.4 Lines met by several requests

@@ -59,6 +59,7 @@ module pwc_top
   logic [3:0][1:0] bank_map;
   logic            all_disabled;
   logic            hold;
+  logic            lookup_hold;
   logic            accept_requests;
   logic            accept_snoops;
   logic            issue_fills;
@@ -137,6 +138,9 @@ module pwc_top
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
+
+  // No lookup is granted while every bank is disabled
+  assign lookup_hold = hold | all_disabled;
 
   // ====================================================================
   // Resets
@@ -250,7 +254,7 @@ module pwc_top
     .bank_grant           (bank_grant),
     .lane_credit_ok       (lane_credit_ok),
     .bank_block           (bank_block),
-    .hold                 (hold),
+    .hold                 (lookup_hold),
     .bank_req_valid       (bank_req_valid),
     .bank_req             (bank_req),
     .bank_rsp_valid       (bank_rsp_valid),
