@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------
+# func.sdc: functional mode, core clock 1.2 GHz, ring clock 200 MHz
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+create_clock -name clk      -period 833  [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  5  [all_clocks]
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Functional use holds both test controls low: no scan shift, and the
+# reset and clock gate bypasses are off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
+# Interfaces
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] pwc_interfaces.sdc]
+
+# Scan ports carry no data here, but the last register of each chain still
+# drives its output. The IOTLB budget keeps those paths short.
+set_input_delay  {*}$core_clock -max 333 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 333 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+
+# Both resets are asynchronous and reach only the first stage of their own
+# reset synchronizer while test_mode is 0. The input delay only gives them
+# a clock; the wire to the first stage is bounded to one period of that
+# clock, and hold has no meaning on an asynchronous input.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+set_max_delay 833  -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+# clk and ring_clk are asynchronous. Every crossing passes a two-stage
+# synchronizer or the ring node's handshake, so only the wire and logic
+# delay is bounded, to one core period without clock latency. Hold across
+# the crossing is not a real check.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
