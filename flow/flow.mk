@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------
+# flow.mk: synthesis, floorplan, scan and placement targets
+# ----------------------------------------------------------------------
+
+# Included by the top Makefile after tools/tools.mk. Each stage has a stamp
+# that holds a hash of its inputs' content and is rewritten only when that
+# hash changes, so a stage is redone on new content, not on new dates.
+
+# An empty WALKERS takes the RTL's default
+FLOW_DIR     ?= build/flow
+WALKERS      ?=
+FLOW_NETLIST := $(FLOW_DIR)/synth/pwc_top.v
+FLOW_STAMPS  := $(FLOW_DIR)/stamps
+FLOW_ENV      = FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST))
+
+RTL_FILES       := $(sort $(wildcard rtl/*.sv))
+SDC_FILES       := $(sort $(wildcard constraints/*.sdc))
+FLOORPLAN_FILES := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+SCAN_FILES      := flow/settings.tcl flow/scan.tcl
+PLACE_FILES     := flow/settings.tcl flow/place.tcl
+
+# Stamp: $(1) stamp file, $(2) input files, $(3) settings text
+flow_stamp = mkdir -p $(dir $(1)) && \
+             { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
+             { cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
+
+.PHONY: synth floorplan scan place image check-floorplan check-floorplan-case flow-force
+
+flow-force:
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+$(FLOW_STAMPS)/synth: flow-force
+	@$(call flow_stamp,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(SYNTHESIS) walkers=$(WALKERS))
+
+$(FLOW_NETLIST): $(FLOW_STAMPS)/synth
+	$(SYNTHESIS) $(abspath $(FLOW_DIR)/synth) $(or $(WALKERS),default) $(FLOW_THREADS) \
+	    > $(FLOW_DIR)/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(FLOW_DIR)/synth.log
+
+synth: $(FLOW_NETLIST)
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+
+$(FLOW_STAMPS)/floorplan: $(FLOW_NETLIST) flow-force
+	@$(call flow_stamp,$@,$(FLOW_NETLIST) $(FLOORPLAN_FILES) $(SDC_FILES),$(LAYOUT))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_STAMPS)/floorplan
+	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+	@grep -h "^outline:\|^macros:\|^grid:" $(FLOW_DIR)/floorplan.log
+
+$(FLOW_STAMPS)/scan: $(FLOW_DIR)/floorplan.odb flow-force
+	@$(call flow_stamp,$@,$(FLOW_DIR)/floorplan.def $(SCAN_FILES) $(SDC_FILES),$(LAYOUT))
+
+$(FLOW_DIR)/scan.odb: $(FLOW_STAMPS)/scan
+	$(FLOW_ENV) $(LAYOUT) flow/scan.tcl > $(FLOW_DIR)/scan.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/scan.log; exit 1; }
+	@grep -h "^scan:" $(FLOW_DIR)/scan.log
+
+$(FLOW_STAMPS)/place: $(FLOW_DIR)/scan.odb flow-force
+	@$(call flow_stamp,$@,$(FLOW_DIR)/scan.def $(PLACE_FILES) $(SDC_FILES),$(LAYOUT))
+
+$(FLOW_DIR)/place.odb: $(FLOW_STAMPS)/place
+	$(FLOW_ENV) $(LAYOUT) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/place_wns.rpt
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+scan: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/place.odb
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
+	$(FLOW_ENV) FLOW_IMAGE_STAGE=place $(PICTURE) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
+
+image: $(FLOW_DIR)/place.png
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------
+
+# Utilization is judged at the first placement, the rest on both layouts
+check-floorplan: $(FLOW_DIR)/place.odb
+	FLOORPLAN_DEF=$(FLOW_DIR)/scan.def FLOORPLAN_STAGE=first $(LAYOUT_CHECK) checks/floorplan_check.tcl \
+	    > $(FLOW_DIR)/floorplan_first.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|floorplan check)" $(FLOW_DIR)/floorplan_first.log; exit $$status
+	FLOORPLAN_DEF=$(FLOW_DIR)/place.def FLOORPLAN_STAGE=placed $(LAYOUT_CHECK) checks/floorplan_check.tcl \
+	    > $(FLOW_DIR)/floorplan_placed.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|floorplan check)" $(FLOW_DIR)/floorplan_placed.log; exit $$status
+
+# The check must refuse a layout with an IOTLB pin on the east edge
+check-floorplan-case:
+	FLOORPLAN_DEF=tests/cases/floorplan_pin_edge.def FLOORPLAN_ONLY=pins $(LAYOUT_CHECK) \
+	    checks/floorplan_check.tcl > $(FLOW_DIR)/floorplan_case.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(FLOW_DIR)/floorplan_case.log; \
+	    test $$status -ne 0 && grep -q "^FAIL pins .*tlb_req_valid on the right edge" $(FLOW_DIR)/floorplan_case.log
