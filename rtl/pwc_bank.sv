@@ -648,8 +648,12 @@ module pwc_bank
     end
   end
 
-  assign install_read  = install_state == INSTALL_READ;
-  assign install_write = install_state == INSTALL_WRITE;
+  // Macro port controls from flops of their own, because they fan out to
+  // every address and enable pin of the seven macros
+  always_ff @(posedge clk) begin
+    install_read  <= (install_state_next == INSTALL_READ) && !rst_core;
+    install_write <= (install_state_next == INSTALL_WRITE) && !rst_core;
+  end
 
   // Row registers
   logic [WAYS-1:0][ENTRY_W-1:0] row_tag;
