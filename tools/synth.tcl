@@ -78,7 +78,8 @@ read_sdc -read_dir /opt/signoff -read_dir [file join $root constraints] \
 # Synthesis and reports
 # ----------------------------------------------------------------------
 
-synthesize
+# Inner stages guide the equivalence check
+synthesize -stages [file join $out_dir stages]
 report_results > [file join $out_dir results.rpt]
 report_cell_usage -flat > [file join $out_dir cell_usage.rpt]
 report_design_area > [file join $out_dir area.rpt]

@@ -18,3 +18,6 @@ LAYOUT        = taskset -c $(FLOW_CPUS) laypnr -exit
 # Pictures and the floorplan check: OpenROAD, which reads the DEF
 PICTURE       = QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_init -exit
 LAYOUT_CHECK  = taskset -c $(FLOW_CPUS) openroad -no_init -exit
+
+# Equivalence: eqcheck of the placed netlist against the RTL
+EQUIVALENCE   = taskset -c $(FLOW_CPUS) tools/eqcheck.sh
