@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------
+# Makefile: build, check and sign off the pwc block
+# ----------------------------------------------------------------------
+
+SHELL   := /bin/bash
+CONFIG  := signoff/pwc.toml
+JOBS    ?= 6
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all lint bench mutants coverage model early eqcheck ci ci-summary clean
+
+all: place
+
+# ----------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
+
+# Protocol models run outside CI
+model:
+	protocol/run_models.sh build/model
+
+# ----------------------------------------------------------------------
+# Constraints on the placed layout
+# ----------------------------------------------------------------------
+
+early: $(FLOW_DIR)/place.odb
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def -j $(JOBS) --out build/signoff/early
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+ci:
+	checks/ci_steps.sh
+
+clean:
+	rm -rf build/flow build/signoff build/model
+
+# ----------------------------------------------------------------------
+# Layout gate: legal macros and connected supplies
+# ----------------------------------------------------------------------
+
+.PHONY: check-flow check-flow-case equivalence
+
+check-flow: $(FLOW_DIR)/place.odb
+	GATE_DEF=$(FLOW_DIR)/place.def $(LAYOUT_CHECK) checks/flow_gate.tcl
+
+# The gate must refuse overlapping macros and unconnected supplies
+check-flow-case:
+	GATE_DEF=tests/cases/flow_gate_bad.def $(LAYOUT_CHECK) checks/flow_gate.tcl \
+	    > build/flow_gate_case.log 2>&1; status=$$?; cat build/flow_gate_case.log | grep -E "^(PASS|FAIL|flow gate)"; \
+	    test $$status -ne 0 && grep -q "^FAIL macros" build/flow_gate_case.log \
+	    && grep -q "^FAIL supply_pins" build/flow_gate_case.log
+
+# ----------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------
+
+equivalence: $(FLOW_DIR)/place.odb
+	$(EQUIVALENCE) $(FLOW_DIR)/place.odb $(FLOW_DIR)/synth/stages

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci_steps.sh: run every CI step and count the results
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+# Each step runs to its end, so one failure does not hide the others
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 15 "build/ci/$name.log"
+}
+
+# Function: lock, design, bench and mutants
+step function signoff run signoff/pwc.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+
+# Flow at full size through placement
+step flow make place
+step flow_gate make check-flow
+step flow_gate_case make check-flow-case
+step floorplan make check-floorplan
+step floorplan_case make check-floorplan-case
+step early make early
+step equivalence make equivalence
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed step: $name"
+done
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
