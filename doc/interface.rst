@@ -175,10 +175,15 @@ no completion.
    ======== ============ =====================================================
    bits     field        meaning
    ======== ============ =====================================================
-   0        killed       at least one cached copy of the line was killed
-   1        cancelled    a fill of the line in flight was cancelled
+   0        killed       the snoop's compare killed a cached copy of the line
+   1        cancelled    the snoop's compare cancelled a fill of the line
    3:2      reserved     0
    ======== ============ =====================================================
+
+Both bits report what the snoop itself found. A flush or a configuration
+change between the snoop's acceptance and its compare may already have
+removed the copies and cancelled the fills of its line, and the bits are
+then 0.
 
 5 Page tables
 =============
@@ -346,7 +351,9 @@ response is valid only after these invalidations have all been accepted at
 * every invalidation that the snoop causes;
 * every invalidation that was valid at ``tlb_inv``, or queued behind it, when
   the snoop was accepted, whatever its cause, including the invalidations of a
-  flush and of a core reset.
+  flush and of a core reset;
+* every invalidation of a copy of the snoop's line that was killed before
+  the snoop was accepted, for example by a replacement.
 
 While a snoop of a line waits for its response to be accepted, the block
 presents no new AXI read of that line from the second ``clk`` edge after the
@@ -375,7 +382,9 @@ issued after a snoop response, the data written by that snoop's host write.
 ---------------
 
 A fill goes to an invalid way of its set, else to a victim. The victim is
-never a line that the oldest walk has read (rule 10). Removing a valid line
+never a line that the oldest walk has read (rule 10). When every way holds
+such a line, the fill is dropped as if it were cancelled, and the walks that
+waited for it read the line again. Removing a valid line
 kills it: walks of the same domain that read that line at that level
 restart, and one invalidation of kind 0 with cause 1 is queued. Walks of
 other domains are not restarted by a replacement.
@@ -441,6 +450,10 @@ cycle in which the walker presents it to the cycle in which the next lookup
 can be presented. A walk that faults at level L makes 4 - L lookups, so the
 difference in latency between walks that fault at successive levels is the
 lookup time.
+
+Requests leave the intake queue in the order in which they were accepted,
+and each bank serves the walks that wait for it in round-robin order, so a
+walk never waits for one bank longer than one lookup of every other walk.
 
 With WALKERS of 32 or more, and page tables laid out so that each level of a
 walk uses its own bank, the block completes one fully hitting walk per cycle

@@ -220,7 +220,10 @@ snoop intake stalls from the row read to the write, and lookups stall so
 that no lookup reads a tag or data macro in a cycle that the install uses.
 An MSR stays visible to snoops until the cycle after its write; a snoop that
 matches it before the write cancels the install, and after the write kills
-the new way.
+the new way. The victim's valid bit clears in the cycle the way is chosen.
+When every way is valid and protected, the install writes nothing and ends
+as a cancelled one. A cancelled MSR still matches lookups until it is freed,
+and one whose read was not yet issued is freed at once.
 
 Lookup-tag rows hold, for each way w at bits 60w+59:60w, {parity, domain,
 level, valid, tag}, with tag = {LA[45:8], LA[1:0]} and parity the XOR of the
@@ -265,4 +268,5 @@ toggle, and both sides return to idle. After a core reset the first answer
 is awaited before anything else (state fetch), then the reset invalidation
 is queued, and the ports open. A change or a flush raises ``hold`` for 24
 cycles, requests a KILL_ALL flush from ``pwc_invq``, applies the new values
-and releases ``hold``.
+and releases ``hold``. The flush is taken only when every bank's kill queue
+is empty, so that no kill made under the old bank map is answered after it.
