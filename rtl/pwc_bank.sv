@@ -128,6 +128,7 @@ module pwc_bank
   logic [1:0] install_way;
   logic       install_read;
   logic       install_write;
+  logic       install_blocked;
   logic       install_abort;
   logic       install_commit;
   logic       install_retire;
@@ -343,7 +344,7 @@ module pwc_bank
     end
   end
 
-  assign data_we = install_write;
+  assign data_we = install_write && !install_blocked;
 
   // Parity error log and kill
   logic perr_valid_q;
@@ -698,9 +699,7 @@ module pwc_bank
     end
   end
 
-  // Way choice: first invalid way, else round robin over unprotected ways.
-  // With every way protected the pointer's way is taken, so that a fill
-  // never waits on the walk that may be waiting for it.
+  // Way choice: first invalid way, else round robin over unprotected ways
   logic [1:0]      replace_pointer;
   logic [WAYS-1:0] choose_invalid;
   logic [WAYS-1:0] choose_open;
@@ -726,7 +725,15 @@ module pwc_bank
     end
   end
 
-  assign victim_push = (install_state == INSTALL_CHOOSE) && choose_victim;
+  assign victim_push = (install_state == INSTALL_CHOOSE) && choose_victim && (|choose_open);
+
+  // With every way valid and protected the fill is dropped as if cancelled,
+  // so the oldest walk keeps its lines and the fill bus never waits
+  always_ff @(posedge clk) begin
+    if (install_state == INSTALL_CHOOSE) begin
+      install_blocked <= choose_victim && !(|choose_open);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
@@ -778,7 +785,7 @@ module pwc_bank
     end
   end
 
-  assign install_abort  = install_write && (msr_stale[install_msr] || msr_cancel[install_msr] || flush);
+  assign install_abort  = install_write && (msr_stale[install_msr] || msr_cancel[install_msr] || flush || install_blocked);
   assign install_commit = install_write && !install_abort;
   assign install_retire = (install_state == INSTALL_RETIRE) && (msr_state[install_msr] == MSR_INSTALLED);
 
@@ -800,11 +807,11 @@ module pwc_bank
   // ----------------------------------------------------------------------
 
   assign tag_ce   = input_valid || install_read || install_write;
-  assign tag_we   = install_write;
+  assign tag_we   = install_write && !install_blocked;
   assign tag_addr = (install_read || install_write) ? install_set : input_req.la[7:2];
 
   assign snoop_ce   = snoop_read_valid || install_read || install_write;
-  assign snoop_we   = install_write;
+  assign snoop_we   = install_write && !install_blocked;
   assign snoop_addr = (install_read || install_write) ? install_set : snoop_read_la[7:2];
 
   pwc_sram_64x256 u_lookup_tag (
