@@ -43,9 +43,11 @@ instances are ``u_bank<b>/u_data<q>`` (q = 0 to 3), ``u_bank<b>/u_lookup_tag``,
 ``rst_n``; ``rst_ports`` is the second stage inverted and ``rst_core`` the
 third, so the port registers clear one cycle before the logic behind them.
 In test mode both outputs follow ``rst_n`` directly, so that scan controls
-them. Every register of the clk domain resets synchronously on ``rst_core``;
-registers that drive a ready or valid output reset on ``rst_ports`` and
-stay 0 while ``rst_core`` is high.
+them. Each bypass is a single kit cell (AOI22x1, with one inverter of
+``test_mode`` for the module), so that case analysis on ``test_mode`` cuts
+``rst_n`` off the core in functional mode. Every register of the clk domain
+resets synchronously on ``rst_core``; registers that drive a ready or valid
+output reset on ``rst_ports`` and stay 0 while ``rst_core`` is high.
 
 ``pwc_clock_gate`` has ``clk``, ``enable``, ``test_en`` and ``gclk`` and holds
 one ICGx1_ASAP7_75t_L. ``test_en`` is tied to ``scan_en``. ``pwc_sync`` is a
@@ -121,7 +123,7 @@ All signals are on ``clk`` unless stated. W is WALKERS.
    signal                  dir   meaning
    ======================= ===== ============================================================
    lookup_valid[W]         pool  walker presents a lookup (walker register, cycle 0)
-   lookup_bank[W][1:0]     pool  remapped bank of the lookup's line
+   lookup_bank[W][1:0]     pool  remapped bank of the lookup's line, registered as the lookup loads
    lookup_req[W]           pool  lookup_req_t
    lookup_grant[W]         xbar  combinational grant in cycle 0; the walker clears its request
    bank_grant[4]           xbar  a lookup was granted for bank b in this cycle
@@ -134,7 +136,7 @@ All signals are on ``clk`` unless stated. W is WALKERS.
    fill_done_msr[4]              failed); registered, seen by the pool the cycle after
    kill                    invq  kill_event_t, registered, seen by pool and banks
    protect                 pool  protect_t of the oldest walk, registered
-   cpl_created[7:0]        pool  completions created so far (registered count)
+   cpl_created[7:0]        pool  completions created so far (sum of the lanes' registered counts)
    cpl_accepted[7:0]       pool  completions accepted at tlb_cpl so far
    ======================= ===== ============================================================
 
@@ -191,7 +193,8 @@ its domain and the line addresses of its valid slots.
    rd_req_valid          bank  an MSR needs its AXI read; rd_req_la[45:0], rd_req_msr[1:0]
    rd_req_ready          fill  the read request is taken
    fill_valid            fill  the fill bus holds this bank's line; fill_msr[1:0], fill_error,
-                               fill_data[511:0] shared by all banks
+                               fill_data[511:0] shared by banks 1 and 3, and a copy of them
+                               by banks 0 and 2 (section 5.5)
    fill_ready            bank  the bank has finished with the fill bus (pulse)
    kill_valid            bank  the head of the bank's kill queue; kill_entry is bank_kill_t
    kill_ready            invq  the head is taken
@@ -237,26 +240,35 @@ parity, which the kill bus sends as KILL_ALL.
 ------------------------------
 
 ``pwc_invq`` takes the heads of the four kill queues in round-robin order, one
-in a cycle, and only while the invalidation queue has four free entries. The
-taken entry goes out on the kill bus in the next cycle: KILL_LINE for a
-snoop that hit ways or an MSR, KILL_COPY for a replacement, KILL_ALL for a
-parity error, a flush or a change, and KILL_MARKER for a snoop that found
-nothing. It then writes one invalidation for each killed copy (one for a
-parity error), each carrying ``cpl_created`` as sampled on the kill bus
-cycle, and for a marker reports the snoop's ID, its response bits and the
-count of invalidations written up to and including its own. An invalidation
-is presented when ``cpl_accepted`` has reached its recorded count.
-``pwc_snoop`` presents a response when the count of accepted invalidations
-has reached its marker's count.
+in a cycle, and only while the invalidation queue, counting the writes still
+owed for the entry in its stage, had eight free entries in the cycle before. A
+take adds at most four, so four stay free for it. The taken entry goes out on
+the kill bus in the next cycle: KILL_LINE for a snoop that hit ways or an MSR,
+KILL_COPY for a replacement, KILL_ALL for a parity error, a flush or a change,
+and KILL_MARKER for a snoop that found nothing. It then writes one
+invalidation for each killed copy (one for a parity error), each carrying
+``cpl_created`` as sampled on the kill bus cycle, and for a marker reports the
+snoop's ID, its response bits and the count of invalidations written up to and
+including its own. An invalidation is presented when ``cpl_accepted`` has
+reached its recorded count. ``pwc_snoop`` presents a response when the count
+of accepted invalidations has reached its marker's count.
 
 5.5 Fill
 --------
 
 ``pwc_fill`` takes read requests from the banks in round-robin order, except
 a request whose line matches a snoop that waits for its response accepted,
-and issues them on AR with ID {bank, msr}. It takes one R beat at a time
-into the fill bus register and offers it to the bank that the ID names; the
-register is freed by that bank's ``fill_ready``.
+and issues them on AR with ID {bank, msr}. The match is registered and also
+covers the snoop being accepted at the port, so a snoop still blocks every
+read of its line granted from the cycle after its acceptance. A request is
+granted only once it has been presented for one cycle, since the match of a
+new request is ready a cycle later.
+
+The fill unit takes one R beat at a time into the fill bus register and
+offers it to the bank that the ID names; the register is freed by that
+bank's ``fill_ready``. Banks 0 and 2 lie across the block from the AXI port,
+so they take the line from a copy of the register, loaded in the cycle after
+it, and see ``fill_valid`` one cycle later than banks 1 and 3.
 
 5.6 Ring and change sequencer
 -----------------------------
@@ -267,6 +279,9 @@ with CTRL.enable, BANKDIS, a flush toggle, an inject toggle and a PERR-clear
 toggle, and both sides return to idle. After a core reset the first answer
 is awaited before anything else (state fetch), then the reset invalidation
 is queued, and the ports open. A change or a flush raises ``hold`` for 24
-cycles, requests a KILL_ALL flush from ``pwc_invq``, applies the new values
-and releases ``hold``. The flush is taken only when every bank's kill queue
+cycles, then requests a KILL_ALL flush from ``pwc_invq`` and applies the new
+bank disables in the same cycle, so that the bank map is in place when the
+KILL_ALL restarts the walkers, which register the bank of each lookup as it
+loads. The new enable is applied once the flush is written, and ``hold`` is
+released a cycle later. The flush is taken only when every bank's kill queue
 is empty, so that no kill made under the old bank map is answered after it.

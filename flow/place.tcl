@@ -13,7 +13,13 @@ file mkdir $report_dir
 # Global placement
 # ----------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# The placer's own buffering passes run while the cells still move, at
+# overflows of 0.3 and 0.18, and the buffers that they keep fit a placement
+# that is gone at the end. With a keep share of 0 the placer only weights
+# nets by timing, and repair_design and repair_timing buffer the legal
+# placement, which leaves about 8,000 fewer buffers.
+global_placement -timing_driven -density $place_density -random_seed $place_seed \
+    -keep_resize_below_overflow 0
 save_stage place_global
 
 # ----------------------------------------------------------------------

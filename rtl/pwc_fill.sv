@@ -16,6 +16,8 @@ module pwc_fill
   output logic [3:0]                   rd_req_ready,
   input  logic [SNOOPS-1:0]            pending_valid,
   input  logic [SNOOPS-1:0][LA_W-1:0]  pending_la,
+  input  logic                         snoop_take,
+  input  logic [LA_W-1:0]              snoop_take_la,
   output logic                         axi_arvalid,
   input  logic                         axi_arready,
   output logic [51:0]                  axi_araddr,
@@ -35,31 +37,62 @@ module pwc_fill
   output logic [1:0]                   fill_msr,
   output logic                         fill_error,
   output logic [511:0]                 fill_data,
+  output logic [1:0]                   west_fill_msr,
+  output logic                         west_fill_error,
+  output logic [511:0]                 west_fill_data,
   input  logic [3:0]                   fill_ready
 );
 
-  // Read requests blocked by a snoop of their line
   logic [3:0] blocked;
+  logic [3:0] blocked_next;
+  logic [3:0] checked;
   logic [3:0] eligible;
   logic [3:0] grant;
   logic [1:0] grant_bank;
   logic       issue;
   logic [1:0] last_bank;
 
+  // Read requests blocked by a snoop of their line. The compare is
+  // registered, since the banks of the west half lie across the block, and
+  // it takes the snoop being accepted at the port too, so that a snoop
+  // blocks the reads of its line from the cycle after its acceptance, as a
+  // compare with the waiting snoops alone would.
+  logic [3:0] pending_match;
+  logic [3:0] arriving_match;
+
   always_comb begin
-    blocked = '0;
+    pending_match = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int s = 0; s < SNOOPS; s++) begin
         if (pending_valid[s] && (pending_la[s] == rd_req_la[b])) begin
-          blocked[b] = 1'b1;
+          pending_match[b] = 1'b1;
         end
       end
     end
   end
 
+  // The port's compare comes last, after its input delay
+  for (genvar b = 0; b < BANKS; b++) begin : g_arriving
+    assign arriving_match[b] = snoop_take && (snoop_take_la == rd_req_la[b]);
+  end
+
+  assign blocked_next = pending_match | arriving_match;
+
+  // A bank's request has been compared once it is presented in a second
+  // cycle; one taken makes room for a new one
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      blocked <= '0;
+      checked <= '0;
+    end else begin
+      blocked <= blocked_next;
+      checked <= rd_req_valid & ~grant;
+    end
+  end
+
   // The address register takes a new read only when it is empty, which
   // keeps axi_arready out of the bank handshake.
-  assign eligible = rd_req_valid & ~blocked & {BANKS{issue_fills && !axi_arvalid}};
+  assign eligible = rd_req_valid & checked & ~blocked & {BANKS{issue_fills && !axi_arvalid}};
 
   // Round robin, starting after the bank served last
   always_comb begin
@@ -152,9 +185,43 @@ module pwc_fill
     end
   end
 
+  // Banks 0 and 2 lie across the block from the AXI port, so they take the
+  // line from a copy of the fill bus register loaded in the cycle after it,
+  // and see it valid one cycle later. The register is freed by their ready
+  // as before, and the copy is invalid from the cycle of that release on.
+  logic beat_taken;
+  logic west_full;
+  logic west_gclk;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      beat_taken <= 1'b0;
+      west_full  <= 1'b0;
+    end else begin
+      beat_taken <= axi_rready && axi_rvalid;
+      west_full  <= fill_full && !fill_release;
+    end
+  end
+
+  pwc_clock_gate u_west_gate (
+    .clk     (clk),
+    .enable  (beat_taken),
+    .test_en (scan_en),
+    .gclk    (west_gclk)
+  );
+
+  always_ff @(posedge west_gclk) begin
+    west_fill_data  <= fill_data;
+    west_fill_msr   <= fill_msr;
+    west_fill_error <= fill_error;
+  end
+
   always_comb begin
     fill_valid = '0;
-    if (fill_full) begin
+    if (fill_full && fill_bank[0]) begin
+      fill_valid[fill_bank] = 1'b1;
+    end
+    if (west_full && !fill_bank[0]) begin
       fill_valid[fill_bank] = 1'b1;
     end
   end

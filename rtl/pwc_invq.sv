@@ -85,7 +85,18 @@ module pwc_invq
 
   assign used      = write_ptr - read_ptr;
   assign committed = {1'b0, used} + {{(PTR_W - 2){1'b0}}, stage_left};
-  assign room      = committed <= (PTR_W + 1)'(INVQ_DEPTH - WAYS);
+
+  // Room is judged one cycle ahead, which keeps the queue pointers off the
+  // kill bus path. A take raises the committed count by at most WAYS in a
+  // cycle, so a count of INVQ_DEPTH - 2 * WAYS now leaves WAYS entries free
+  // for a take in the next cycle.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      room <= 1'b0;
+    end else begin
+      room <= (committed <= (PTR_W + 1)'(INVQ_DEPTH - 2 * WAYS));
+    end
+  end
 
   // Lowest way still to write
   always_comb begin
@@ -357,7 +368,23 @@ module pwc_invq
   logic        read_back;
   logic [1:0]  out_count;
 
-  assign head_wait  = cpl_accepted - entry_cpl[read_addr];
+  // The head's completion count is kept in a register of its own, so that
+  // the read decision starts from a flop. An entry written in this cycle
+  // at the next head address passes straight in.
+  logic [ADDR_W-1:0] head_addr_next;
+  logic [SEQ_W-1:0]  head_cpl;
+
+  assign head_addr_next = read_issue ? read_addr + ADDR_W'(1) : read_addr;
+
+  always_ff @(posedge clk) begin
+    if (stage_write && write_addr == head_addr_next) begin
+      head_cpl <= write_cpl;
+    end else begin
+      head_cpl <= entry_cpl[head_addr_next];
+    end
+  end
+
+  assign head_wait  = cpl_accepted - head_cpl;
   assign out_count  = 2'(tlb_inv_valid) + 2'(out_valid_1) + 2'(out_valid_2) + 2'(read_back);
   assign read_issue = (used != '0) && !head_wait[SEQ_W-1] && (out_count < 2'd3);
 

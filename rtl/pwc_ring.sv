@@ -435,24 +435,27 @@ module pwc_ring
           end
         end
 
+        // The new disables are applied with the flush request, so that the
+        // bank map changes no later than the flush's KILL_ALL and every
+        // walker loads its restarted lookup under the new map.
         S_HOLD: begin
           hold_count <= hold_count + 1'b1;
           if (hold_count == 5'(HOLD_CYCLES - 1)) begin
-            flush_req <= 1'b1;
-            state     <= S_FLUSH;
+            flush_req       <= 1'b1;
+            bankdis_applied <= target_bankdis;
+            state           <= S_FLUSH;
           end
         end
 
         S_FLUSH: begin
           if (flush_done) begin
-            flush_req       <= 1'b0;
-            cfg_enable      <= target_enable;
-            bankdis_applied <= target_bankdis;
-            state           <= S_RELEASE;
+            flush_req  <= 1'b0;
+            cfg_enable <= target_enable;
+            state      <= S_RELEASE;
           end
         end
 
-        // The bank map follows the applied disables one cycle later
+        // Hold falls a cycle after the new values are in place
         S_RELEASE: begin
           hold  <= 1'b0;
           state <= S_RUN;

@@ -105,6 +105,7 @@ module pwc_top
   logic [3:0]                  bank_snoop_ready;
   logic [SNOOPS-1:0]           pending_valid;
   logic [SNOOPS-1:0][LA_W-1:0] pending_la;
+  logic                        snoop_take;
 
   // Fills
   logic [3:0]           rd_req_valid;
@@ -115,6 +116,9 @@ module pwc_top
   logic [1:0]           fill_msr;
   logic                 fill_error;
   logic [511:0]         fill_data;
+  logic [1:0]           west_fill_msr;
+  logic                 west_fill_error;
+  logic [511:0]         west_fill_data;
   logic [3:0]           fill_ready;
 
   // Kills and invalidations
@@ -141,6 +145,9 @@ module pwc_top
 
   // No lookup is granted while every bank is disabled
   assign lookup_hold = hold | all_disabled;
+
+  // Snoop accepted at the port, which blocks reads of its line at once
+  assign snoop_take = snp_req_valid & snp_req_ready;
 
   // ====================================================================
   // Resets
@@ -293,9 +300,9 @@ module pwc_top
     .rd_req_msr      (rd_req_msr[0]),
     .rd_req_ready    (rd_req_ready[0]),
     .fill_valid      (fill_valid[0]),
-    .fill_msr        (fill_msr),
-    .fill_error      (fill_error),
-    .fill_data       (fill_data),
+    .fill_msr        (west_fill_msr),
+    .fill_error      (west_fill_error),
+    .fill_data       (west_fill_data),
     .fill_ready      (fill_ready[0]),
     .kill_valid      (kill_valid[0]),
     .kill_entry      (kill_entry[0]),
@@ -373,9 +380,9 @@ module pwc_top
     .rd_req_msr      (rd_req_msr[2]),
     .rd_req_ready    (rd_req_ready[2]),
     .fill_valid      (fill_valid[2]),
-    .fill_msr        (fill_msr),
-    .fill_error      (fill_error),
-    .fill_data       (fill_data),
+    .fill_msr        (west_fill_msr),
+    .fill_error      (west_fill_error),
+    .fill_data       (west_fill_data),
     .fill_ready      (fill_ready[2]),
     .kill_valid      (kill_valid[2]),
     .kill_entry      (kill_entry[2]),
@@ -464,37 +471,42 @@ module pwc_top
   );
 
   pwc_fill u_fill (
-    .clk           (clk),
-    .rst_ports     (rst_ports),
-    .rst_core      (rst_core),
-    .scan_en       (scan_en),
-    .issue_fills   (issue_fills),
-    .rd_req_valid  (rd_req_valid),
-    .rd_req_la     (rd_req_la),
-    .rd_req_msr    (rd_req_msr),
-    .rd_req_ready  (rd_req_ready),
-    .pending_valid (pending_valid),
-    .pending_la    (pending_la),
-    .axi_arvalid   (axi_arvalid),
-    .axi_arready   (axi_arready),
-    .axi_araddr    (axi_araddr),
-    .axi_arid      (axi_arid),
-    .axi_arlen     (axi_arlen),
-    .axi_arsize    (axi_arsize),
-    .axi_arburst   (axi_arburst),
-    .axi_arcache   (axi_arcache),
-    .axi_arprot    (axi_arprot),
-    .axi_rvalid    (axi_rvalid),
-    .axi_rready    (axi_rready),
-    .axi_rdata     (axi_rdata),
-    .axi_rid       (axi_rid),
-    .axi_rresp     (axi_rresp),
-    .axi_rlast     (axi_rlast),
-    .fill_valid    (fill_valid),
-    .fill_msr      (fill_msr),
-    .fill_error    (fill_error),
-    .fill_data     (fill_data),
-    .fill_ready    (fill_ready)
+    .clk             (clk),
+    .rst_ports       (rst_ports),
+    .rst_core        (rst_core),
+    .scan_en         (scan_en),
+    .issue_fills     (issue_fills),
+    .rd_req_valid    (rd_req_valid),
+    .rd_req_la       (rd_req_la),
+    .rd_req_msr      (rd_req_msr),
+    .rd_req_ready    (rd_req_ready),
+    .pending_valid   (pending_valid),
+    .pending_la      (pending_la),
+    .snoop_take      (snoop_take),
+    .snoop_take_la   (snp_req_data[LA_W-1:0]),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_arid        (axi_arid),
+    .axi_arlen       (axi_arlen),
+    .axi_arsize      (axi_arsize),
+    .axi_arburst     (axi_arburst),
+    .axi_arcache     (axi_arcache),
+    .axi_arprot      (axi_arprot),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rid         (axi_rid),
+    .axi_rresp       (axi_rresp),
+    .axi_rlast       (axi_rlast),
+    .fill_valid      (fill_valid),
+    .fill_msr        (fill_msr),
+    .fill_error      (fill_error),
+    .fill_data       (fill_data),
+    .west_fill_msr   (west_fill_msr),
+    .west_fill_error (west_fill_error),
+    .west_fill_data  (west_fill_data),
+    .fill_ready      (fill_ready)
   );
 
   pwc_invq u_invq (

@@ -71,6 +71,7 @@ module pwc_walker
   walk_req_t            next_q;
   logic [LA_W-1:0]      la_q;
   logic [2:0]           entry_q;
+  logic [1:0]           bank_q;
   logic [3:0][LA_W-1:0] slot_la_q;
 
   // ----------------------------------------------------------------------
@@ -143,17 +144,22 @@ module pwc_walker
   logic fill_seen;
   logic restart_now;
   logic restart_later;
-  logic reload_root;
   logic start_walk;
   logic load_lookup;
+  logic terminal;
+  logic quiet_accepted;
+  logic quiet_reload;
+  logic quiet_start;
+  logic quiet_step;
 
   assign granted   = present_q & lookup_grant;
   assign accepted  = response & ~cancel;
   assign step_next = accepted & (rsp_status == ST_NEXT);
   assign wait_fill = accepted & (rsp_status == ST_WAIT);
   assign retry     = accepted & (rsp_status == ST_RETRY);
-  assign finish    = accepted & ((rsp_status == ST_LEAF) | (rsp_status == ST_NOT_PRESENT)
-                               | (rsp_status == ST_PERMISSION) | (rsp_status == ST_BUS_ERROR));
+  assign terminal  = (rsp_status == ST_LEAF) | (rsp_status == ST_NOT_PRESENT)
+                   | (rsp_status == ST_PERMISSION) | (rsp_status == ST_BUS_ERROR);
+  assign finish    = accepted & terminal;
 
   assign fill_seen = waiting_q & fill_done_valid[wait_bank_q] & (fill_done_msr[wait_bank_q] == wait_msr_q);
 
@@ -165,9 +171,14 @@ module pwc_walker
 
   // The root line is loaded on every kill match, granted or not, so that
   // the grant stays off the clock gate enable. A lookup granted in this
-  // cycle has already taken the old line.
-  assign reload_root = kill_match | (response & cancel);
-  assign load_lookup = reload_root | start_walk | step_next;
+  // cycle has already taken the old line. The lookup register takes the
+  // events as they would be without a kill, since the kill match comes
+  // late and only overrides them with the root line.
+  assign quiet_accepted = response & ~discard_q;
+  assign quiet_reload   = response & discard_q;
+  assign quiet_step     = quiet_accepted & (rsp_status == ST_NEXT);
+  assign quiet_start    = next_full_q & (~walking_q | (quiet_accepted & terminal));
+  assign load_lookup    = kill_match | quiet_reload | quiet_start | quiet_step;
 
   // ----------------------------------------------------------------------
   // Next lookup address
@@ -178,21 +189,28 @@ module pwc_walker
   logic [8:0]      lower_index;
   logic [LA_W-1:0] la_next;
   logic [2:0]      entry_next;
+  logic [1:0]      bank_next;
 
   assign root_index  = table_index(request_q.vpn, 2'd3);
   assign start_index = table_index(next_q.vpn, 2'd3);
   assign lower_index = table_index(request_q.vpn, level_q - 2'd1);
 
+  // The bank is remapped as the lookup loads, which keeps bank_map off the
+  // arbiter path. bank_map changes only under hold, and ahead of the
+  // flush's KILL_ALL, which loads every walking walker's lookup again.
   always_comb begin
-    if (reload_root) begin
+    if (kill_match || quiet_reload) begin
       la_next    = {request_q.root, root_index[8:3]};
       entry_next = root_index[2:0];
-    end else if (start_walk) begin
+      bank_next  = bank_map[root_index[4:3]];
+    end else if (quiet_start) begin
       la_next    = {next_q.root, start_index[8:3]};
       entry_next = start_index[2:0];
+      bank_next  = bank_map[start_index[4:3]];
     end else begin
       la_next    = {rsp_ppn, lower_index[8:3]};
       entry_next = lower_index[2:0];
+      bank_next  = bank_map[lower_index[4:3]];
     end
   end
 
@@ -266,6 +284,7 @@ module pwc_walker
   always_ff @(posedge lookup_clock) begin
     la_q    <= la_next;
     entry_q <= entry_next;
+    bank_q  <= bank_next;
   end
 
   pwc_clock_gate u_request_gate (
@@ -321,7 +340,7 @@ module pwc_walker
   // ----------------------------------------------------------------------
 
   assign lookup_valid      = present_q;
-  assign lookup_bank       = bank_map[la_q[1:0]];
+  assign lookup_bank       = bank_q;
   assign lookup_req.walker = WALKER_ID_W'(ID);
   assign lookup_req.perm   = perm_q;
   assign lookup_req.access = request_q.access;

@@ -36,11 +36,21 @@ module pwc_walker_pool
 
   // Each lane entry keeps the count of completions created before its
   // cycle. Lane heads lie within 4 * LANE_DEPTH + 4 numbers of the next
-  // one to send, so six bits of that count order them.
-  localparam int NUMBER_W  = 6;
+  // one to send, so two heads differ by less than 64 and the sign of their
+  // seven-bit difference orders them.
+  localparam int NUMBER_W  = 7;
   localparam int POINTER_W = $clog2(LANE_DEPTH);
   localparam int COUNT_W   = $clog2(LANE_DEPTH) + 1;
   localparam int CPL_BITS  = $bits(completion_t);
+
+  // Head of number first goes ahead of head of number second; among heads
+  // of one cycle the lower lane goes first
+  function automatic logic goes_first(input logic [NUMBER_W-1:0] first, input logic [NUMBER_W-1:0] second,
+                                      input logic lower_lane);
+    logic [NUMBER_W-1:0] difference;
+    difference = first - second;
+    return difference[NUMBER_W-1] | (lower_lane & (difference == '0));
+  endfunction
 
   function automatic logic [WALKERS-1:0] prefix_or_below(input logic [WALKERS-1:0] value);
     logic [WALKERS-1:0] span;
@@ -197,16 +207,26 @@ module pwc_walker_pool
 
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_core) begin
-      created_count <= '0;
-    end else begin
-      created_count <= created_count + SEQ_W'(commit[0]) + SEQ_W'(commit[1])
-                     + SEQ_W'(commit[2]) + SEQ_W'(commit[3]);
+  // Each lane counts its own completions, so that the late kill compare
+  // only steps a counter. The count of the block is their sum.
+  logic [3:0][SEQ_W-1:0] lane_created;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_count
+    logic [SEQ_W-1:0] count;
+
+    always_ff @(posedge clk) begin
+      if (rst_core) begin
+        count <= '0;
+      end else if (commit[bank]) begin
+        count <= count + SEQ_W'(1);
+      end
     end
+
+    assign lane_created[bank] = count;
   end
 
-  assign cpl_created = created_count;
+  assign created_count = lane_created[0] + lane_created[1] + lane_created[2] + lane_created[3];
+  assign cpl_created   = created_count;
 
   // ----------------------------------------------------------------------
   // Completion lanes
@@ -214,11 +234,13 @@ module pwc_walker_pool
 
   logic                     output_load;
   logic [3:0]               candidate;
-  logic [3:0]               head_valid;
-  logic [3:0][NUMBER_W-1:0] head_age;
+  logic [3:0]               candidate_next;
+  logic [3:0]               order_valid;
+  logic [3:0][NUMBER_W-1:0] stay_number;
+  logic [3:0][NUMBER_W-1:0] leave_number;
+  logic [3:0][NUMBER_W-1:0] moved_number;
   logic [3:0]               leave;
   logic [3:0][CPL_BITS-1:0] head;
-  logic [NUMBER_W-1:0]      next_number;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_lane
 
@@ -229,9 +251,13 @@ module pwc_walker_pool
     logic [LANE_DEPTH-1:0]                read_onehot;
     logic [POINTER_W-1:0]                 write_pointer;
     logic [POINTER_W-1:0]                 read_pointer;
+    logic [POINTER_W-1:0]                 second_pointer;
     logic [COUNT_W-1:0]                   occupancy;
+    logic [COUNT_W-1:0]                   occupancy_next;
     logic [COUNT_W-1:0]                   outstanding;
     logic [NUMBER_W-1:0]                  head_number;
+    logic [NUMBER_W-1:0]                  head_number_next;
+    logic [NUMBER_W-1:0]                  second_number;
     logic [CPL_BITS-1:0]                  head_entry;
 
     // The entry at the write pointer is written on every terminal
@@ -260,6 +286,15 @@ module pwc_walker_pool
       assign entry_number[slot] = number_q;
     end
 
+    // Commit and leave come late and only select
+    always_comb begin
+      case ({commit[bank], leave[bank]})
+        2'b10:   occupancy_next = occupancy + COUNT_W'(1);
+        2'b01:   occupancy_next = occupancy - COUNT_W'(1);
+        default: occupancy_next = occupancy;
+      endcase
+    end
+
     always_ff @(posedge clk) begin
       if (rst_core) begin
         write_pointer <= '0;
@@ -267,9 +302,9 @@ module pwc_walker_pool
         occupancy     <= '0;
         outstanding   <= '0;
       end else begin
-        write_pointer <= write_pointer + POINTER_W'(commit[bank]);
-        read_pointer  <= read_pointer + POINTER_W'(leave[bank]);
-        occupancy     <= occupancy + COUNT_W'(commit[bank]) - COUNT_W'(leave[bank]);
+        write_pointer <= commit[bank] ? write_pointer + POINTER_W'(1) : write_pointer;
+        read_pointer  <= leave[bank] ? second_pointer : read_pointer;
+        occupancy     <= occupancy_next;
         outstanding   <= outstanding + COUNT_W'(bank_grant[bank]) - COUNT_W'(rsp_valid[bank]);
       end
     end
@@ -280,20 +315,34 @@ module pwc_walker_pool
 
     // Head read by one-hot pointer
     always_comb begin
-      head_number = '0;
-      head_entry  = '0;
+      head_entry = '0;
       for (int slot = 0; slot < LANE_DEPTH; slot++) begin
-        head_number = head_number | (entry_number[slot] & {NUMBER_W{read_onehot[slot]}});
-        head_entry  = head_entry | (entry[slot] & {CPL_BITS{read_onehot[slot]}});
+        head_entry = head_entry | (entry[slot] & {CPL_BITS{read_onehot[slot]}});
       end
     end
 
-    // Distance of the head's count from the next completion to send. The
-    // offset of 4 keeps heads created in the cycle of that one positive.
-    assign head[bank]       = head_entry;
-    assign head_valid[bank] = occupancy != '0;
-    assign head_age[bank]   = head_number - next_number + NUMBER_W'(4);
-    assign leave[bank]      = candidate[bank] & output_load;
+    assign second_pointer = read_pointer + POINTER_W'(1);
+    assign second_number  = entry_number[second_pointer];
+
+    // The head's number is kept in a register of its own. A completion
+    // written into an empty lane, or behind a head that leaves, takes the
+    // present count.
+    assign stay_number[bank]  = (occupancy == '0) ? created_count[NUMBER_W-1:0] : head_number;
+    assign leave_number[bank] = (occupancy > COUNT_W'(1)) ? second_number : created_count[NUMBER_W-1:0];
+    assign head_number_next   = leave[bank] ? leave_number[bank] : stay_number[bank];
+
+    always_ff @(posedge clk) begin
+      if (rst_core) begin
+        head_number <= '0;
+      end else begin
+        head_number <= head_number_next;
+      end
+    end
+
+    assign head[bank]         = head_entry;
+    assign order_valid[bank]  = occupancy_next != '0;
+    assign moved_number[bank] = candidate[bank] ? leave_number[bank] : stay_number[bank];
+    assign leave[bank]        = candidate[bank] & output_load;
 
   end
 
@@ -308,20 +357,35 @@ module pwc_walker_pool
 
   // The next completion in number order is the head created in the
   // earliest cycle, and among heads of one cycle the one of the lowest lane.
+  // The order is judged on the lanes' next state and registered, so that
+  // the wide output select starts from a flop. It is formed both with and
+  // without the present candidate leaving, and output_load, which follows
+  // tlb_cpl_ready, only selects.
   for (genvar bank = 0; bank < 4; bank++) begin : g_order
     logic [3:0] ahead;
 
     for (genvar other = 0; other < 4; other++) begin : g_other
-      if (other < bank) begin : g_lower
-        assign ahead[other] = ~head_valid[other] | (head_age[bank] < head_age[other]);
-      end else if (other > bank) begin : g_higher
-        assign ahead[other] = ~head_valid[other] | (head_age[bank] <= head_age[other]);
+      if (other != bank) begin : g_pair
+        logic first_staying;
+        logic first_moved;
+
+        assign first_staying = goes_first(stay_number[bank], stay_number[other], 1'(bank < other));
+        assign first_moved   = goes_first(moved_number[bank], moved_number[other], 1'(bank < other));
+        assign ahead[other]  = ~order_valid[other] | (output_load ? first_moved : first_staying);
       end else begin : g_self
         assign ahead[other] = 1'b1;
       end
     end
 
-    assign candidate[bank] = head_valid[bank] & (&ahead);
+    assign candidate_next[bank] = order_valid[bank] & (&ahead);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      candidate <= '0;
+    end else begin
+      candidate <= candidate_next;
+    end
   end
 
   assign output_load = (|candidate) & (~output_valid | tlb_cpl_ready);
@@ -349,10 +413,8 @@ module pwc_walker_pool
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      next_number    <= '0;
       accepted_count <= '0;
     end else begin
-      next_number    <= next_number + NUMBER_W'(output_load);
       accepted_count <= accepted_count + SEQ_W'(output_valid & tlb_cpl_ready);
     end
   end
