@@ -64,6 +64,9 @@ proc load_stage {stage} {
 
 proc save_stage {stage} {
     global build_dir
+
+    # Cells added since the grid (scan, repair, taps) join the supplies
+    global_connect
     write_db  [file join $build_dir $stage.odb]
     write_def [file join $build_dir $stage.def]
 }

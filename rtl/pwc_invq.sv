@@ -116,9 +116,11 @@ module pwc_invq
   assign stage_done  = stage_valid && (stage_rest == '0);
   assign stage_open  = !stage_valid || stage_done;
 
-  // Reset invalidation first, then a flush, then the banks in turn
+  // Reset invalidation first, then the banks in turn. A flush waits for
+  // every kill queue to empty, so that no kill made under the old bank map
+  // is answered after the flush.
   assign take_reset    = stage_open && room && reset_inv_req && !reset_taken;
-  assign take_flush    = stage_open && room && flush_req && !flush_taken && !take_reset;
+  assign take_flush    = stage_open && room && flush_req && !flush_taken && !take_reset && !(|kill_valid);
   assign bank_eligible = kill_valid & {BANKS{stage_open && room && !take_reset && !take_flush}};
 
   always_comb begin
