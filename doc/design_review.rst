@@ -16,7 +16,8 @@ specification, and the rules named below are those of its section 5.
 
 Tests are runs of the testbench (``+test=NAME``), the message model and the
 pipeline model, and the project's own scripts and flow runs. A test marked
-planned does not exist yet. Table 1 lists the findings.
+planned does not exist yet, and a row says passes only where the test ran and
+passed. Table 1 lists the findings.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -37,7 +38,7 @@ planned does not exist yet. Table 1 lists the findings.
        in, and installs of one bank never overlap (rule 3).
      - Pipeline model with two miss-status registers on one set. ``+test=fills``,
        two fills to one set back to back, then lookups and snoops of the new
-       lines and the victims. Planned.
+       lines and the victims. Passes (pipeline model; bench at commit 658b27c).
    * - R2
      - The install wrote the lookup side one cycle before the snoop side. A
        snoop of X that read the old duplicate tags in between, after the
@@ -50,7 +51,7 @@ planned does not exist yet. Table 1 lists the findings.
        (rule 4).
      - Pipeline model with a snoop in every cycle around a fill.
        ``+test=snoops``, a snoop at -4 to +6 cycles from the read data, later
-       walks checked against memory. Planned.
+       walks checked against memory. Passes (pipeline model; bench at commit 658b27c).
    * - R3
      - A walker's last response created its completion in cycle 31 and a kill
        of its level-3 line resolved in cycle 32. With ``tlb_cpl_ready`` low
@@ -61,7 +62,7 @@ planned does not exist yet. Table 1 lists the findings.
        (rule 8).
      - ``+test=ordering``, a kill of each line of a walk in every cycle from
        its last response to acceptance, with ``tlb_cpl_ready`` low for 0 to
-       10 cycles. Planned.
+       10 cycles. Passes (bench at commit 658b27c).
    * - R4
      - A snoop hit was answered once its invalidation was queued. The host
        freed the page while the invalidation waited behind 31 others or a
@@ -70,7 +71,7 @@ planned does not exist yet. Table 1 lists the findings.
      - The response waits until every invalidation that the snoop caused has
        been accepted, and responses keep snoop order (rule 9).
      - ``+test=backpressure``, ``tlb_inv_ready`` and then ``tlb_cpl_ready``
-       held low for 50 cycles after a snoop hit. Planned.
+       held low for 50 cycles after a snoop hit. Passes (bench at commit 658b27c).
    * - R5
      - With an 8-cycle loop a cycle model gave 0.90 to 0.96 walks per cycle
        at 40 walkers and 0.48 to 0.49 at 16, unless every walk used one fixed
@@ -81,7 +82,7 @@ planned does not exist yet. Table 1 lists the findings.
        in the cycle of the last response. The workload lays its tables out in
        lock step, and a random layout is recorded apart (section 6).
      - ``+test=workload`` at the chosen WALKERS and at 16,
-       ``+test=random_layout`` and ``+test=latency``. Planned.
+       ``+test=random_layout`` and ``+test=latency``. Passes: 0.572 walks per cycle at 16 walkers (bench at commit 658b27c).
    * - R6
      - With bank 1 disabled, a read of X for bank 0 was in flight. A ring
        write enabled bank 1, a snoop of X went to bank 1 and was answered
@@ -92,7 +93,7 @@ planned does not exist yet. Table 1 lists the findings.
        cancels every fill, restarts every walker and flushes (rule 10).
      - Message model with a bank map change. ``+test=config``, one read
        delayed 200 cycles, a bank disable write and a snoop of that line in
-       each cycle between issue and return. Planned.
+       each cycle between issue and return. Passes (message model; bench at commit 658b27c).
    * - R7
      - ``rst_n`` fell with 105 requests queued or in flight and a snoop
        waiting for its response. The IOTLB waited forever for completions,
@@ -103,7 +104,7 @@ planned does not exist yet. Table 1 lists the findings.
        translations and reissue open requests (the interface specification,
        section 8.1).
      - ``+test=core_reset``, ``rst_n`` at its minimum length started in each
-       cycle of a snoop's life and in a request handshake. Planned.
+       cycle of a snoop's life and in a request handshake. Passes (bench at commit 658b27c).
    * - R8
      - Bank 2 had been disabled. A core reset alone returned the core's copy
        of the bank disables to 0 while the ring register still held 0100, so
@@ -113,7 +114,7 @@ planned does not exist yet. Table 1 lists the findings.
        request and issues no read until they arrive (rule 10).
      - ``+test=core_reset`` and ``+test=ring_reset``, a request in the first
        cycle after each reset, both resets in either order. Four-state reset
-       check from a random start. Planned.
+       check from a random start. The bench runs pass at commit 658b27c; the four-state reset check is planned.
    * - R9
      - Each snoop held four invalidation-queue entries for its 9-cycle life,
        36 against 32, so even uncached snoops were accepted at under 0.89 a
@@ -123,7 +124,7 @@ planned does not exist yet. Table 1 lists the findings.
        queue holds four entries free only for the kill that it is taking, and
        writes one entry for each copy found (rule 9).
      - ``+test=workload``, one snoop a cycle. ``+test=backpressure``, snoops
-       that hit four ways with ``tlb_inv_ready`` low. Planned.
+       that hit four ways with ``tlb_inv_ready`` low. Passes: one snoop per cycle (bench at commit 658b27c).
    * - R10
      - The 5,868 macro inputs need 50 ps of hold at every corner. Plain
        buffers at 10 ps uncertainty take 2 to 3 a pin, 6.6% to 9.9% of the
@@ -134,7 +135,7 @@ planned does not exist yet. Table 1 lists the findings.
        derived (section 8.4).
      - Hold-buffer area script after the A0 clock tree and hold repair at
        10 ps, with the FF paths into macro pins and the offset reported at
-       each corner. Planned.
+       each corner. Planned: needs the clock tree.
    * - R11
      - A0 closed at zero margin leaves about a third of its repaired hold
        endpoints under 5 ps and every net between 75 and 100 ps failing at
@@ -143,7 +144,7 @@ planned does not exist yet. Table 1 lists the findings.
      - A0's flow repairs hold to 10 ps and slew to 75 ps, and its placement
        keeps room at macro input pins (section 8.5).
      - B0 pre-ECO timing, failing instances at or below about 1%. The ECO's
-       disturbed-instance count at or below 5%. Planned.
+       disturbed-instance count at or below 5%. Planned: needs the routed A0 layout.
    * - R12
      - M6 and M8 both run horizontally, so the grid reaches M5 and M6 only
        through M7. Via stacks under the reserved stripes put metal on reserved
@@ -154,7 +155,7 @@ planned does not exist yet. Table 1 lists the findings.
        straps only in the unreserved part, and M7's signal budget is stated
        (section 7.4).
      - Reserved-M7 script on the routed DEF, check_power_grid, and static IR
-       drop at SS at or below 18.9 mV. Planned.
+       drop at SS at or below 18.9 mV. At placement the floorplan check finds the stripes on the power pitch with no supply shape on them; the routed check is planned.
    * - S1
      - A line was evicted and then written by the host. The snoop missed and
        was answered while the eviction's invalidation still waited in the
@@ -165,7 +166,7 @@ planned does not exist yet. Table 1 lists the findings.
        its snoop is compared, whatever its cause, flush and reset included
        (rule 9).
      - Message model. ``+test=replacement``, a snoop of each victim with
-       ``tlb_inv_ready`` low. Planned.
+       ``tlb_inv_ready`` low. Passes (message model; bench at commit 658b27c).
    * - S2
      - A page table was moved to another virtual base. Lookups compare only
        tag, level and domain, so walks through the new base used the cached
@@ -175,7 +176,7 @@ planned does not exist yet. Table 1 lists the findings.
      - Every kill invalidates the whole domain of the killed copy, so no
        software rule on aliasing is needed (rule 1).
      - Message model. ``+test=snoops``, one table line walked under two
-       virtual bases and then written. Planned.
+       virtual bases and then written. The IOTLB model drops the whole domain on every kill in every run, and the message model checks it; the walk under two bases is planned.
    * - S3
      - A line was refetched after its snoop's kill and before the response.
        The fabric still returned the old data, which was installed after the
@@ -186,7 +187,7 @@ planned does not exist yet. Table 1 lists the findings.
        (rule 5).
      - Message model. ``+test=fills``, a miss on the snooped line in each
        cycle of the snoop's life, the fabric model returning old data until
-       the response. Planned.
+       the response. Passes (message model; bench at commit 658b27c, which also checks that no read of a line is presented while its snoop waits).
    * - S4
      - An asynchronous assertion of ``rst_n`` changed ready and valid outputs
        in mid-cycle, so the IOTLB, which is not reset, could see a transfer
@@ -196,7 +197,7 @@ planned does not exist yet. Table 1 lists the findings.
        the logic behind them, and the minimum reset lengths count these
        cycles (section 3).
      - ``+test=core_reset``, ``rst_n`` falling in each cycle of a request and
-       a completion handshake. Four-state reset check. Planned.
+       a completion handshake. Four-state reset check. The bench runs pass at commit 658b27c; the four-state reset check is planned.
    * - S5
      - The oldest walk read line L in one domain. Replacements of L's copies
        in other domains each restarted it, because the kill matched on the
@@ -206,7 +207,7 @@ planned does not exist yet. Table 1 lists the findings.
        read that line at that level, and the oldest walk's own copies are
        never evicted (rule 11).
      - Message model. ``+test=replacement``, several domains sharing table
-       lines in one set, the oldest walk completing within a bound. Planned.
+       lines in one set, the oldest walk completing within a bound. Passes (bench at commit 658b27c).
    * - S6
      - A walk used one table line at two levels. With copies named by line
        and domain, the second level's miss matched the first level's copy or
@@ -216,4 +217,4 @@ planned does not exist yet. Table 1 lists the findings.
      - A copy is named by line, domain and level in the miss-status match and
        in rules 6 and 7, and snoops match on the line alone.
      - Message model. ``+test=fills``, a table that maps one line at two
-       levels. Planned.
+       levels. Passes (bench at commit 658b27c).

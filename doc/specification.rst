@@ -35,7 +35,7 @@ Table 1 gives the main figures.
    item                   value
    ====================== ==========================================================
    core clock             1.2 GHz (0.833 ns), half the DDR5-4800 memory clock
-   walkers                WALKERS, 40 by default, 16 to 48 accepted
+   walkers                WALKERS, 16 by default, 16 to 48 accepted
    cache                  4 banks of 4 ways and 64 sets, 1,024 lines of 64 bytes
    walk rate              min(1, WALKERS/32) fully hitting walks per cycle
    snoop rate             one per cycle, alongside the walks
@@ -623,11 +623,15 @@ bump positions as sources, is the measure.
 10 Size and physical targets
 ============================
 
-The walker count moves the size most. About 30,000 cells lie outside the
-walkers and each walker adds about 1,250, so the size is 30,000 + 1,250 x
-WALKERS: 50,000 at 16, 80,000 at 40 and 90,000 at 48. The first synthesis
-counts the cells and the run records keep the figure. WALKERS is then set
-within 16 to 48 to come nearest 80,000 placed instances.
+The walker count moves the size most. The plan estimated about 30,000
+cells outside the walkers and about 1,250 for each walker, which gave 50,000
+at 16, 80,000 at 40 and 90,000 at 48. The first synthesis measured about
+55,000 cells outside the walkers and about 2,040 for each walker (run record
+R01), so 40 walkers gave 131,377 cells. WALKERS is set to 16, the value in
+the accepted range nearest to 80,000 instances, and the block synthesizes to
+about 92,000 cells and places about 142,000 instances with taps, scan and
+repair buffers. The size target is therefore missed and stays open, and the
+walk-rate target at 16 walkers is one walk every two cycles.
 
 Table 18 gives the remaining physical targets.
 

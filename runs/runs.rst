@@ -1,0 +1,30 @@
+.. ----------------------------------------------------------------------
+.. runs.rst: table of layout runs
+.. ----------------------------------------------------------------------
+
+==========
+Run table
+==========
+
+Every run that decided something is listed below, with its record where it
+has one. Timing is at SS (0.63 V, 100 C) against 833 ps, with scan flops,
+clock gates, 5% derates and 25 ps setup uncertainty, and with ideal clocks
+until a clock tree exists. Area is the design area that the placer reports,
+macros included. Overflow and DRC count only once routing runs.
+
+.. table:: Table 1. Runs
+
+   ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
+   run   commit   stage       walkers    WNS (ps)  TNS (ns)  hold (ps) overfl DRC   area (um2) instances
+   ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
+   R01   c71f978+ synthesis   40         -24 est.  n/a       n/a       n/a    n/a   61,237     131,377 cells
+   R02   baa00db  placement   16         -89.5     -24.1     +7.5      n/a    n/a   62,044     148,168
+   R03   6531d49  placement   16         +12.2     0.0       +7.5      n/a    n/a   n/a        140,077
+   R04   658b27c  placement   16         -7.7      -0.011    +7.6      n/a    n/a   62,269     142,482
+   ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
+
+R01 is recorded in r01_first_synthesis.rst, R02 and R03 in
+r02_placed_timing.rst. R04 is the layout of the landed flow; the flush rule
+of the invalidation queue and the supply connection of added cells changed
+between R03 and R04, and the 20 ps between them lies within the spread of
+two placement seeds seen in R03.
