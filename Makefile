@@ -9,7 +9,7 @@ JOBS    ?= 6
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all lint bench mutants coverage model early eqcheck ci ci-summary clean
+.PHONY: all bench mutants coverage model early ci clean
 
 all: place
 
