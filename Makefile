@@ -8,6 +8,7 @@ JOBS    ?= 6
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 .PHONY: all bench mutants coverage model early ci clean
 

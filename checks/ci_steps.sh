@@ -36,6 +36,12 @@ step flow_gate make check-flow
 step flow_gate_case make check-flow-case
 step floorplan make check-floorplan
 step floorplan_case make check-floorplan-case
+step scan make check-scan
+step scan_case make check-scan-case
+step reset_x make check-reset-x
+step reset_x_case make check-reset-x-case
+step vt_mix make check-vt
+step vt_mix_case make check-vt-case
 step early make early
 step equivalence make equivalence
 
