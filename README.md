@@ -36,7 +36,9 @@ The following table gives each target against what was measured.
 | WALKERS | 16 to 48, planned 40 | 16 | R01 |
 | utilization at first placement | 56% | 55.98% | R04 |
 | macros | 32 | 32, in mirrored pairs | R04 |
-| scan | 16 chains | 16 chains, 22,807 flops, 2 lockup latches | R04 |
+| scan | 16 chains | 16 chains, 22,807 flops, 2 lockup latches; a pattern shifts through every chain | R04, make check-scan |
+| Vt mix | SLVT at most 25% of cells | 18.1% SLVT, 49.9% RVT, 32.0% LVT | R04, make check-vt |
+| reset | no control output unknown after reset | none unknown in a four-state run from X | make check-reset-x |
 | max transition, data | 100 ps | 62 pins over at placement | R04 (open) |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off mutants |
 | line and branch coverage | 90% | passed | sign-off coverage |
@@ -59,9 +61,12 @@ smallest accepted walker count (record R01).
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks, the flow through
 placement, the layout gate (legal macros, connected supplies and grid), the
-floorplan and scan check, the early sign-off run on the placed DEF and the
-equivalence of the placed netlist with the RTL, and ends with a count of
-passed and failed steps. Each check written here is also run once on a bad
+floorplan and scan check, a shift through every scan chain of the placed
+netlist, a four-state reset run of the RTL, the Vt mix, the early sign-off
+run on the placed DEF and the equivalence of the placed netlist with the
+RTL, and ends with a count of passed and failed steps. On this machine it
+took 18 minutes before the scan, reset and Vt checks were added, which add
+about two. Each check written here is also run once on a bad
 input from `tests/cases/`.
 
 | target | what it does |
@@ -74,6 +79,7 @@ input from `tests/cases/`.
 | `make early` | the sign-off command's early run on the placed DEF |
 | `make equivalence` | the placed netlist against the RTL |
 | `make check-floorplan`, `check-flow` | the project's floorplan, scan and layout checks |
+| `make check-scan`, `check-reset-x`, `check-vt` | scan shift, four-state reset and Vt mix checks |
 
 Build output goes to `build/`. Nothing in it is committed.
 
