@@ -176,7 +176,7 @@ passed. Table 1 lists the findings.
      - Every kill invalidates the whole domain of the killed copy, so no
        software rule on aliasing is needed (rule 1).
      - Message model. ``+test=snoops``, one table line walked under two
-       virtual bases and then written. The IOTLB model drops the whole domain on every kill in every run, and the message model checks it; the walk under two bases is planned.
+       virtual bases and then written. Passes (message model; bench ``+test=fills``, one table line under two bases, at commit 4599746).
    * - S3
      - A line was refetched after its snoop's kill and before the response.
        The fabric still returned the old data, which was installed after the

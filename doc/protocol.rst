@@ -335,9 +335,14 @@ specifications leave them open. The RTL should follow them.
 5 Bench tests from the models
 =============================
 
-Each counterexample is to become the testbench scenario listed in Table 9.
-The seeded faults repeat the scenarios that the design review lists for
-findings R1 to R4 and R6.
+Each counterexample became the testbench scenario listed in Table 9: M1 in
+the run ``+test=replacement``, M2 and M3 in ``+test=ordering``. All three
+pass at commit 4599746, and each failed on its seeded fault in a scratch
+copy of the RTL. For M2 the bench checks the response of a snoop accepted
+during the change against both invalidations, and that of a snoop accepted
+before it against the replacement's invalidation, which is what the
+interface specification, section 7.3, requires. The seeded faults repeat the
+scenarios that the design review lists for findings R1 to R4 and R6.
 
 .. table:: Table 9. Bench scenarios
 
