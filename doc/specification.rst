@@ -316,6 +316,13 @@ it at the first placement.
    utilization          55.8% after rounding
    ==================== ================================
 
+The first placements used the measured area. In run R04 the floorplan stage
+took 14,094 um2 of synthesized cells and 1,663 um2 for the scan flops'
+growth, which gave a core of 394.308 x 260.820 um (102,843 um2) and a die of
+400.788 x 267.300 um at 55.98% utilization. The floorplan stage uses the
+M7 stripe pitch of 11.52 um rather than the 9.6 um column of this table, as
+the reserved-M7 check of R04 reports. The outline is fixed at RTL freeze.
+
 7.2 Macro placement
 -------------------
 
