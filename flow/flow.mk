@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk: synthesis, floorplan, scan and placement targets
+# flow.mk: synthesis, floorplan, scan, placement and routing targets
 # ----------------------------------------------------------------------
 
 # Included by the top Makefile after tools/tools.mk. Each stage has a stamp
@@ -18,13 +18,15 @@ SDC_FILES       := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_FILES := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 SCAN_FILES      := flow/settings.tcl flow/scan.tcl
 PLACE_FILES     := flow/settings.tcl flow/place.tcl
+CTS_FILES       := flow/settings.tcl flow/cts.tcl
+ROUTE_FILES     := flow/settings.tcl flow/route.tcl
 
 # Stamp: $(1) stamp file, $(2) input files, $(3) settings text
 flow_stamp = mkdir -p $(dir $(1)) && \
              { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
              { cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
 
-.PHONY: synth floorplan scan place image check-floorplan check-floorplan-case flow-force
+.PHONY: synth floorplan scan place cts route image check-floorplan check-floorplan-case flow-force
 
 flow-force:
 
@@ -70,9 +72,27 @@ $(FLOW_DIR)/place.odb: $(FLOW_STAMPS)/place
 	    || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/place_wns.rpt
 
+$(FLOW_STAMPS)/cts: $(FLOW_DIR)/place.odb flow-force
+	@$(call flow_stamp,$@,$(FLOW_DIR)/place.def $(CTS_FILES) $(SDC_FILES),$(LAYOUT))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_STAMPS)/cts
+	$(FLOW_ENV) $(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+	@grep -h "^cts:" $(FLOW_DIR)/cts.log; sed "/^$$/q" $(FLOW_DIR)/reports/cts_figures.rpt
+
+$(FLOW_STAMPS)/route: $(FLOW_DIR)/cts.odb flow-force
+	@$(call flow_stamp,$@,$(FLOW_DIR)/cts.def $(ROUTE_FILES) $(SDC_FILES),$(LAYOUT))
+
+$(FLOW_DIR)/route.odb: $(FLOW_STAMPS)/route
+	$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+	@grep -h "^route:" $(FLOW_DIR)/route.log; sed "/^$$/q" $(FLOW_DIR)/reports/route_figures.rpt
+
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 	$(FLOW_ENV) FLOW_IMAGE_STAGE=place $(PICTURE) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \

@@ -39,23 +39,43 @@ foreach master $macro_masters {
     lappend slow_libs [file join $lib_dir $master.lib]
 }
 
+# Hold corner (FF). The macros have a typical view only, which serves
+# both corners.
+set fast_libs [list [file join $lib_dir asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib]]
+foreach flavour {LVT RVT SLVT} {
+    foreach group {INVBUF_%s_FF_nldm_220122 SIMPLE_%s_FF_nldm_211120
+                   AO_%s_FF_nldm_211120 OA_%s_FF_nldm_211120} {
+        lappend fast_libs [file join $lib_dir asap7sc7p5t_[format $group $flavour].lib.gz]
+    }
+}
+foreach master $macro_masters {
+    lappend fast_libs [file join $lib_dir $master.lib]
+}
+
 # Repair uses no fractional sizes, which crowd pins, and no flip-flop
 # without a scan twin
 set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
                     DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*}
 
-# Every stage reads the same views
-proc load_libraries {} {
-    global tech_lef cell_lefs macro_lefs slow_libs
+# Every stage reads the same views. With corners "slow fast" the FF views
+# are read beside the SS ones, as two timing corners.
+proc load_libraries {{corners {}}} {
+    global tech_lef cell_lefs macro_lefs slow_libs fast_libs
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-    foreach lib $slow_libs { read_liberty $lib }
+    if {$corners eq ""} {
+        foreach lib $slow_libs { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach lib $slow_libs { read_liberty -corner [lindex $corners 0] $lib }
+    foreach lib $fast_libs { read_liberty -corner [lindex $corners 1] $lib }
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {}}} {
     global build_dir sdc_file platform_dir dont_use_cells thread_count
     set_thread_count $thread_count
-    load_libraries
+    load_libraries $corners
     read_db [file join $build_dir $stage.odb]
     read_sdc $sdc_file
     source [file join $platform_dir setRC.tcl]
@@ -69,6 +89,129 @@ proc save_stage {stage} {
     global_connect
     write_db  [file join $build_dir $stage.odb]
     write_def [file join $build_dir $stage.def]
+}
+
+# ----------------------------------------------------------------------
+# Stage figures
+# ----------------------------------------------------------------------
+
+# Worst slack of one corner from the endpoint report: setup (max) or hold (min)
+proc corner_slack {delay corner} {
+    with_output_to_variable text {
+        report_checks -path_delay $delay -scenes $corner -format end -group_path_count 1
+    }
+    set worst {}
+    foreach line [split [regsub -all {\((VIOLATED|MET)\)} $text {}] \n] {
+        set last [lindex $line end]
+        if {[llength $line] >= 4 && [string is double -strict $last]} {
+            if {$worst eq "" || $last < $worst} { set worst $last }
+        }
+    }
+    return $worst
+}
+
+# Pins of the clock network: register and macro clock pins, and every pin
+# on a net that carries a clock
+proc clock_network_pins {} {
+    set pins [all_registers -clock_pins]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+proc std_cell_area {} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    return $area
+}
+
+# Hold repair with the delay cells freed for it alone; returns the count
+# and area of the cells that it adds
+proc repair_hold {} {
+    global hold_cells hold_margin
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set existing {}
+    foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+
+    set count 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]]} continue
+        set master [$inst getMaster]
+        incr count
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    list $count $area
+}
+
+# Setup at SS, hold at both corners, clock tree, size and run time
+proc report_stage_figures {stage start} {
+    global build_dir slow_corner fast_corner
+    set report [file join $build_dir reports ${stage}_figures.rpt]
+
+    # Worst clock slew over every pin, and over the pins of cells alone
+    set clock_slew 0.0
+    set clock_slew_pin {}
+    set cell_clock_slew 0.0
+    foreach pin [clock_network_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $clock_slew} {
+            set clock_slew $slew
+            set clock_slew_pin [get_full_name $pin]
+        }
+        set macro [expr {[get_property [$pin instance] ref_name] in $::macro_masters}]
+        if {!$macro && $slew > $cell_clock_slew} {
+            set cell_clock_slew $slew
+        }
+    }
+
+    set figures [dict create \
+        setup_wns_ss  [corner_slack max $slow_corner] \
+        setup_wns_ff  [corner_slack max $fast_corner] \
+        hold_wns_ss   [corner_slack min $slow_corner] \
+        hold_wns_ff   [corner_slack min $fast_corner] \
+        clock_slew_max [format %.1f $clock_slew] \
+        clock_slew_pin $clock_slew_pin \
+        clock_slew_cells [format %.1f $cell_clock_slew] \
+        instances     [llength [[ord::get_db_block] getInsts]] \
+        cell_area_um2 [format %.1f [std_cell_area]] \
+        run_time_s    [expr {[clock seconds] - $start}]]
+    with_output_to_variable tns { report_tns -max -digits 3 }
+    dict set figures setup_tns [lindex $tns end]
+    with_output_to_variable tns { report_tns -min -digits 3 }
+    dict set figures hold_tns [lindex $tns end]
+
+    set channel [open $report w]
+    dict for {name value} $figures {
+        puts $channel [format "%-16s %s" $name $value]
+        puts [format "figures: %s %-16s %s" $stage $name $value]
+    }
+    foreach corner [list $slow_corner $fast_corner] {
+        with_output_to_variable text { report_clock_skew -scenes $corner -digits 1 }
+        puts $channel "\nskew at $corner\n$text"
+        with_output_to_variable text { report_clock_skew -hold -scenes $corner -digits 1 }
+        puts $channel "\nhold skew at $corner\n$text"
+        with_output_to_variable text { report_clock_latency -scenes $corner -digits 1 }
+        puts $channel "\nlatency at $corner\n$text"
+    }
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    puts $channel "\nelectrical violations\n$text"
+    close $channel
+    return $figures
 }
 
 # ----------------------------------------------------------------------
@@ -179,6 +322,50 @@ set place_seed        1
 set slew_margin       10
 set cap_margin        10
 set report_paths      20
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set timing_corners {slow fast}
+set slow_corner    slow
+set fast_corner    fast
+
+# The tree aims 20 ps under the 60 ps limit, since leaf slews rise by
+# about that much once clock nets are routed.
+set cts_buffers       {BUFx12_ASAP7_75t_L}
+set cts_root_buffer   BUFx24_ASAP7_75t_L
+set cts_max_skew      30
+set cts_max_slew      40
+set clock_root_buffer BUFx12_ASAP7_75t_L
+
+# Macro clock offset at FF that the specification, section 8.4, asks for
+set macro_clock_offset 40
+
+# Hold is repaired toward B0's 10 ps uncertainty, 5 ps over A0's, with
+# the kit's delay cells freed for hold repair alone.
+set hold_margin       5
+set hold_cells        {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_area_limit   0.07
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Global route capacity kept back on every signal layer, the platform's
+# value; setup at global route must lie within the window of zero for the
+# detailed route to run.
+set route_layer_adjustment 0.25
+set route_setup_window     5
+
+# Routed clock nets add about 100 ps of latency and skew over the tree's
+# own estimate, so repair on global routes runs at a higher effort.
+set route_repair_effort    high
+# Fill of every threshold flavour, since a gap beside a cell takes its implant
+set filler_cells           {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+                            DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_*
+                            DECAPx10_ASAP7_75t_*}
+set route_end_iteration    64
 
 # ----------------------------------------------------------------------
 # Floorplan check
