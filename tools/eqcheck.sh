@@ -71,7 +71,12 @@ EOF
 rm -f "$work/netlist_full.v"
 
 # Layout-only cells carry no logic
-cells_without_logic="TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R"
+cells_without_logic=""
+for flavour in L R SL; do
+  for cell in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10; do
+    cells_without_logic="$cells_without_logic ${cell}_ASAP7_75t_$flavour"
+  done
+done
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<EOF
