@@ -65,8 +65,24 @@ check-flow-case:
 	    && grep -q "^FAIL supply_pins" build/flow_gate_case.log
 
 # ----------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the routed netlist with the RTL
 # ----------------------------------------------------------------------
 
-equivalence: $(FLOW_DIR)/place.odb
-	$(EQUIVALENCE) $(FLOW_DIR)/place.odb $(FLOW_DIR)/synth/stages
+equivalence: $(FLOW_DIR)/route.odb
+	$(EQUIVALENCE) $(FLOW_DIR)/route.odb $(FLOW_DIR)/synth/stages
+
+# ----------------------------------------------------------------------
+# Routed layout: router DRC and slack against the pending list
+# ----------------------------------------------------------------------
+
+.PHONY: check-route check-route-case
+
+check-route: $(FLOW_DIR)/route.odb
+	tclsh checks/route_gate.tcl $(FLOW_DIR)/reports/route_figures.rpt $(FLOW_DIR)/reports/route_drc.rpt signoff/pending
+
+# The gate must refuse negative slack and a DRC marker that no row lists
+check-route-case:
+	tclsh checks/route_gate.tcl tests/cases/route_gate_figures.rpt tests/cases/route_gate_drc.rpt \
+	    tests/cases/route_gate_pending > build/route_gate_case.log 2>&1; status=$$?; cat build/route_gate_case.log; \
+	    test $$status -ne 0 && grep -q "^FAIL setup_wns_ss" build/route_gate_case.log \
+	    && grep -q "^FAIL router_drc" build/route_gate_case.log
