@@ -135,7 +135,7 @@ passed. Table 1 lists the findings.
        derived (section 8.4).
      - Hold-buffer area script after the A0 clock tree and hold repair at
        10 ps, with the FF paths into macro pins and the offset reported at
-       each corner. Planned: needs the clock tree.
+       each corner. Hold cells took 3.6% of the cell area after routing (R05), but the macro clock offset is not built: the macros are clocked 39 ps late to 9 ps early at FF, because the pin channels hold no rows (R05). Open.
    * - R11
      - A0 closed at zero margin leaves about a third of its repaired hold
        endpoints under 5 ps and every net between 75 and 100 ps failing at
