@@ -291,9 +291,15 @@ set m6_pitch        [expr {$column_pitch / 2}]
 set m7_width        0.544
 set m7_spacing      2.0
 set m8_width        1.6
-set m8_pitch        [expr {$column_pitch * 2}]
+set m8_pitch        9.6
 set m9_width        1.6
-set m9_pitch        [expr {$column_pitch * 2}]
+set m9_pitch        9.6
+
+# Bumps on M9, one square array for each supply, the two arrays offset by
+# half the bump pitch in both directions and centred on the core. The M8
+# and M9 straps of each supply cross under every bump of that supply.
+set bump_pitch      48.0
+set bump_layer      M9
 
 # ----------------------------------------------------------------------
 # Scan
