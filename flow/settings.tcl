@@ -52,6 +52,18 @@ foreach master $macro_masters {
     lappend fast_libs [file join $lib_dir $master.lib]
 }
 
+# Typical corner (TT), for the clock slew check
+set typical_libs [list [file join $lib_dir asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib]]
+foreach flavour {LVT RVT SLVT} {
+    foreach group {INVBUF_%s_TT_nldm_220122 SIMPLE_%s_TT_nldm_211120
+                   AO_%s_TT_nldm_211120 OA_%s_TT_nldm_211120} {
+        lappend typical_libs [file join $lib_dir asap7sc7p5t_[format $group $flavour].lib.gz]
+    }
+}
+foreach master $macro_masters {
+    lappend typical_libs [file join $lib_dir $master.lib]
+}
+
 # Repair uses no fractional sizes, which crowd pins, and no flip-flop
 # without a scan twin
 set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*

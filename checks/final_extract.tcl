@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------
+# final_extract.tcl: parasitics and netlist of the final layout
+# ----------------------------------------------------------------------
+
+# Run in OpenROAD with FINAL_DEF, FINAL_SPEF and FINAL_NETLIST set. The kit
+# has one RC set, so one SPEF serves every corner.
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : $thread_count}]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $::env(FINAL_DEF)
+
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef $::env(FINAL_SPEF)
+
+# Fill and decap cells have no simulation model and no signal pins, so the
+# netlist leaves them out
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { odb::dbInst_destroy $inst }
+}
+write_verilog $::env(FINAL_NETLIST)
+puts "final extract: [llength [[ord::get_db_block] getNets]] nets to $::env(FINAL_SPEF)"
