@@ -9,7 +9,10 @@
 # Drivers and loads
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Timing models for the chip leave the drivers to the chip's own netlist
+if {![info exists ::pwc_view_timing]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 

@@ -119,3 +119,44 @@ check-floorplan-case:
 	    checks/floorplan_check.tcl > $(FLOW_DIR)/floorplan_case.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(FLOW_DIR)/floorplan_case.log; \
 	    test $$status -ne 0 && grep -q "^FAIL pins .*tlb_req_valid on the right edge" $(FLOW_DIR)/floorplan_case.log
+
+# ----------------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------------
+
+.PHONY: gds views
+
+# The GDS merge runs in a Python that has KLayout's module
+PYTHON_EXE    ?= python3
+GDS_MERGE      = taskset -c $(FLOW_CPUS) $(PYTHON_EXE)
+VIEW_DIR      ?= build/views
+VIEW_CORNERS  := ss tt ff
+VIEW_ROLE_ss  := slow
+VIEW_ROLE_tt  := typical
+VIEW_ROLE_ff  := fast
+
+$(FLOW_DIR)/pwc.gds: $(FLOW_DIR)/route.odb flow/gds.py
+	$(GDS_MERGE) flow/gds.py $(FLOW_DIR)/route.def $@ > $(FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@grep -h "^gds:" $(FLOW_DIR)/gds.log
+
+gds: $(FLOW_DIR)/pwc.gds
+
+$(VIEW_DIR)/pwc_top.lef: $(FLOW_DIR)/route.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	$(FLOW_ENV) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_KIND=layout $(LAYOUT) flow/views.tcl \
+	    > $(VIEW_DIR)/layout.log 2>&1 || { tail -20 $(VIEW_DIR)/layout.log; exit 1; }
+
+# One session for each corner
+$(VIEW_DIR)/pwc_top_%.lib: $(FLOW_DIR)/route.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	$(FLOW_ENV) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_KIND=timing VIEW_CORNER=$(VIEW_ROLE_$*) \
+	    $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/timing_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/timing_$*.log; exit 1; }
+
+$(VIEW_DIR)/pwc_top.gds: $(FLOW_DIR)/pwc.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+views: $(VIEW_DIR)/pwc_top.lef $(VIEW_DIR)/pwc_top.gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pwc_top_$(corner).lib)
+	@ls -l $(VIEW_DIR)/pwc_top*
