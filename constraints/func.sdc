@@ -6,8 +6,10 @@
 # Clocks
 # ----------------------------------------------------------------------
 
+# The ring clock is timed at six core periods, just under its 5 ns, so
+# that the timer finds a common period for the two clocks.
 create_clock -name clk      -period 833  [get_ports clk]
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+create_clock -name ring_clk -period 4998 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  5  [all_clocks]
 
@@ -44,7 +46,7 @@ set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
 set_max_delay 833  -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 4998 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ----------------------------------------------------------------------

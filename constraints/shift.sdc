@@ -49,4 +49,9 @@ set_input_delay {*}$ring_clock -min 0    [get_ports ring_rst_n]
 
 # The tester gives both clocks one waveform, and a chain that passes
 # between clk and ring_clk registers does so through a lockup latch, so the
-# two clocks are timed together here, setup and hold, without exceptions.
+# two clocks are timed together here, setup and hold, on the scan inputs.
+# Shift selects the scan input of every register, so the functional
+# crossings of the ring node into D pins carry nothing in this mode and
+# their hold across the two clocks is not a real check.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins u_ring.*/D]
+set_false_path -hold -from [get_clocks clk]      -to [get_pins u_ring.*/D]
