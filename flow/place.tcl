@@ -28,6 +28,9 @@ save_stage place_global
 
 # scan_en is held by case analysis in functional mode, but it reaches
 # every register and needs its buffer tree all the same.
+# Every switching port meets a buffer of its own next to its pin
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 detailed_placement
