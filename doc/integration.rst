@@ -163,8 +163,9 @@ must be held at 0. The chain order is frozen at A0 and is the same in B0.
 7.1 Outline and pins
 --------------------
 
-The outline is fixed at RTL freeze, and the LEF gives it. The planned core is
-384.0 by 255.96 um. The pins lie on three edges as Table 4 gives.
+The outline was fixed at RTL freeze, and the LEF gives it: a die of 400.788
+by 267.300 um with a core of 394.308 by 260.820 um inside a 3.24 um margin.
+The pins lie on three edges as Table 4 gives.
 
 .. table:: Table 4. Pin edges
 

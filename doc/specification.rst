@@ -295,33 +295,34 @@ computed from the measured cell area and fixed at RTL freeze. With A the
 core area, W its width and H its height:
 
 * A = (cell area + 41,817 um2) / 0.56
-* W = sqrt(1.5 A), rounded up to a whole number of 9.6 um columns (section
-  7.4)
-* H = W / 1.5, rounded to a whole number of row pairs (0.54 um).
+* the die is 3:2, with the core 3.24 um inside it on every side, and
+  (W - 6.48) (W / 1.5 - 6.48) = A gives the die width W
+* the core's width is rounded to the site (0.054 um) and its height to the
+  row (0.27 um).
 
 Table 8 gives the outline for the planned cell area of about 13,000 um2,
-which is 80,000 instances at about 0.16 um2 each. The measured area replaces
-it at the first placement.
+which is 80,000 instances at about 0.16 um2 each, and the outline that the
+measured area of the frozen RTL gives at WALKERS = 16. The floorplan stage
+counts the synthesized cells and the scan flops' growth.
 
-.. table:: Table 8. Planned outline
+.. table:: Table 8. Planned and frozen outline
 
-   ==================== ================================
-   item                 value
-   ==================== ================================
-   cell area            13,000 um2 (estimate)
-   macro area           41,817 um2
-   core area            97,888 um2 before rounding
-   core                 384.0 x 255.96 um (40 columns,
-                        948 rows)
-   utilization          55.8% after rounding
-   ==================== ================================
+   ==================== ======================== ==============================
+   item                 planned                  frozen (RTL freeze)
+   ==================== ======================== ==============================
+   cell area            13,000 um2 (estimate)    14,093.5 um2 synthesized,
+                                                 15,756.1 um2 with scan growth
+   macro area           41,817 um2               41,817.3 um2
+   core area            97,888 um2 before        102,843 um2
+                        rounding
+   core                 384.0 x 255.96 um        394.308 x 260.820 um
+   die                  390.48 x 262.44 um       400.788 x 267.300 um,
+                                                 107,131 um2
+   utilization          55.8% after rounding     55.98% at first placement
+   ==================== ======================== ==============================
 
-The first placements used the measured area. In run R04 the floorplan stage
-took 14,094 um2 of synthesized cells and 1,663 um2 for the scan flops'
-growth, which gave a core of 394.308 x 260.820 um (102,843 um2) and a die of
-400.788 x 267.300 um at 55.98% utilization. The floorplan stage uses the
-M7 stripe pitch of 11.52 um rather than the 9.6 um column of this table, as
-the reserved-M7 check of R04 reports. The outline is fixed at RTL freeze.
+The RTL is frozen with this outline. A later RTL change needs a reason from
+a report, a review finding or a failing test, and must fit the outline.
 
 7.2 Macro placement
 -------------------
@@ -406,17 +407,19 @@ gives the column.
    item                         value
    ============================ =============================================
    M7 track pitch               0.064 um
-   column pitch                 9.6 um, 150 tracks
-   reserved stripe              tracks 0 to 49, 3.2 um (one third)
-   VDD strap                    0.544 um, centred on track 62
-   VSS strap                    0.544 um, centred on track 137, 4.8 um east
+   column pitch                 11.52 um, 180 tracks
+   reserved stripe              tracks 0 to 59, 3.84 um (one third)
+   VDD and VSS straps           0.544 um each, 2.0 um apart, centred in the
+                                unreserved 7.68 um
    tracks blocked by straps     11 each, with 0.072 um wide-metal spacing
-   signal tracks                78 of 150, 52%
+   signal tracks                98 of 180, 54%
    ============================ =============================================
 
 The signal budget of M7 is thus two thirds of its tracks less the power
-tracks, 52%. Columns start at the west edge of the core, and the core width
-is a whole number of columns.
+tracks, 54%. Columns start at the west edge of the core. The layout uses
+this column of 11.52 um (180 tracks) in place of the plan's 9.6 um (150
+tracks); the reserved share and the order of stripe and straps are the
+plan's.
 
 7.5 Power grid and bumps
 ------------------------
@@ -431,15 +434,18 @@ the pitch.
    layer  direction    width (um) pitch (um) connects
    ====== ============ ========== ========== =============================================
    M1, M2 horizontal   0.018      0.54       cell rails on the row edges
-   M5     vertical     0.12       4.8        rails below and the macros' M4 supply pins
-   M6     horizontal   0.288      5.4        M5 straps
-   M7     vertical     0.544      9.6        M6 and M8, only in unreserved column parts
+   M5     vertical     0.12       5.76       rails below and the macros' M4 supply pins
+   M6     horizontal   0.288      5.76       M5 straps
+   M7     vertical     0.544      11.52      M6 and M8, only in unreserved column parts
    M8     horizontal   1.6        9.6        M7 and M9
    M9     vertical     1.6        9.6        M8, and the bumps
    ====== ============ ========== ========== =============================================
 
-The M5 pitch is chosen so that at least one VDD and one VSS strap cross every
-macro, the narrowest being 6.08 um wide.
+The M5 and M6 pitches are half the M7 column, so that at least one VDD and
+one VSS strap cross every macro, the narrowest being 6.08 um wide. The M8
+and M9 straps of each supply are centred on the bumps of section 9: the VDD
+straps pass a quarter bump pitch (12 um) below and left of the core's
+centre, and the VSS straps half a bump pitch beyond.
 
 The mesh is fed from bumps on M9, each on a crossing of M8 and M9 straps of
 its own supply. Each supply's bumps form a square array at a 48 um pitch (five

@@ -65,6 +65,16 @@ smallest accepted walker count (record R01). The macro clock offset of
 review finding R10 is not built, because the floorplan leaves no rows in
 the macros' pin channels (R05).
 
+## RTL freeze
+
+The RTL is frozen as of the commit that adds this section; the RTL itself
+last changed in 658b27c. The frozen RTL at WALKERS = 16 synthesizes to
+14,093.5 um2 of standard cells (15,756.1 um2 with the scan flops' growth)
+beside 41,817.3 um2 of macros, and 56% at 3:2 gives a core of 394.308 x
+260.820 um (102,843 um2) inside a die of 400.788 x 267.300 um (107,131 um2),
+as the specification's Table 8 gives. A later RTL change needs a reason
+from a report, a review finding or a failing test.
+
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
