@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: all bench mutants coverage model early ci clean
+.PHONY: all bench mutants coverage model early ci clean signoff
 
 all: place
 
@@ -37,6 +37,13 @@ model:
 
 early: $(FLOW_DIR)/place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def -j $(JOBS) --out build/signoff/early
+
+# ----------------------------------------------------------------------
+# Sign-off: layout to GDS and views, the sign-off command, own checks
+# ----------------------------------------------------------------------
+
+signoff:
+	checks/signoff.sh
 
 # ----------------------------------------------------------------------
 # Continuous integration

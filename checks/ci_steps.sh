@@ -36,6 +36,8 @@ step flow_gate make check-flow
 step flow_gate_case make check-flow-case
 step floorplan make check-floorplan
 step floorplan_case make check-floorplan-case
+step bumps make check-bumps
+step bumps_case make check-bumps-case
 step scan make check-scan
 step scan_case make check-scan-case
 step reset_x make check-reset-x
@@ -47,6 +49,10 @@ step route make route
 step route_gate make check-route
 step route_gate_case make check-route-case
 step equivalence make equivalence
+step gds make gds
+step reserved_m7 make own-reserved
+step hold_area make own-hold-area
+step own_cases make own-checks-cases
 
 echo
 for name in "${failures[@]}"; do

@@ -26,7 +26,7 @@ flow_stamp = mkdir -p $(dir $(1)) && \
              { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
              { cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
 
-.PHONY: synth floorplan scan place cts route image check-floorplan check-floorplan-case flow-force
+.PHONY: synth floorplan scan place cts route image check-floorplan check-floorplan-case check-bumps check-bumps-case flow-force
 
 flow-force:
 
@@ -160,3 +160,22 @@ $(VIEW_DIR)/pwc_top.gds: $(FLOW_DIR)/pwc.gds
 
 views: $(VIEW_DIR)/pwc_top.lef $(VIEW_DIR)/pwc_top.gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pwc_top_$(corner).lib)
 	@ls -l $(VIEW_DIR)/pwc_top*
+
+# ----------------------------------------------------------------------
+# Bump positions
+# ----------------------------------------------------------------------
+
+# The sign-off configuration's power sources must be the bumps that the
+# floorplan stage derives; comment lines aside, the two files are equal
+BUMPS_FILE ?= signoff/pwc_bumps.toml
+
+check-bumps: $(FLOW_DIR)/floorplan.odb
+	@diff <(grep -v '^#' $(BUMPS_FILE)) <(grep -v '^#' $(FLOW_DIR)/bumps.toml) > $(FLOW_DIR)/bumps_diff.log; \
+	    status=$$?; head -5 $(FLOW_DIR)/bumps_diff.log; \
+	    if [ $$status -eq 0 ]; then echo "PASS bumps: $(BUMPS_FILE) equals the floorplan's bumps"; \
+	    else echo "FAIL bumps: $(BUMPS_FILE) differs from $(FLOW_DIR)/bumps.toml"; exit 1; fi
+
+# A VDD bump moved by one strap pitch must be refused
+check-bumps-case: $(FLOW_DIR)/floorplan.odb
+	@$(MAKE) --no-print-directory check-bumps BUMPS_FILE=tests/cases/bumps_moved.toml > $(FLOW_DIR)/bumps_case.log 2>&1; \
+	    status=$$?; cat $(FLOW_DIR)/bumps_case.log; test $$status -ne 0 && grep -q "^FAIL bumps" $(FLOW_DIR)/bumps_case.log
