@@ -40,11 +40,8 @@ report_stage_figures route_global_first $start
 # Repair on global routes
 # ----------------------------------------------------------------------
 
-# Slew and capacitance first: clock gates and registers that the tree
-# moved leave long enable and scan-enable nets behind
 set_effort $route_repair_effort
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup
 lassign [repair_hold] hold_count hold_area
 detailed_placement

@@ -239,8 +239,8 @@ set row_height       0.270
 set site_width       0.054
 
 # Macro channels in microns. A pin channel lies between the pin edges of a
-# mirrored pair and keeps 16 um rows between the halos for the macros' clock
-# buffers and hold cells. The taps step drops rows of 14 um or less beside a
+# mirrored pair and keeps 16 um rows between the halos for buffers and
+# hold cells at the macros' pins. The taps step drops rows of 14 um or less beside a
 # macro, so a halo of 2 um would leave an 18 um channel without cells.
 set macro_halo          1.0
 set pin_channel_min     18.0
@@ -350,43 +350,22 @@ set timing_corners {slow fast}
 set slow_corner    slow
 set fast_corner    fast
 
-# Routed clock slews came out 15 to 45 ps over the tree's estimates, so
-# the tree aims at 30 ps at the registers, and drivers of clock nets with
-# a slower edge than clock_net_slew are sized up along clock_driver_sizes.
-# Nets over clock_route_slew on global routes with the largest driver get
-# a buffer ahead of each load.
-set cts_buffers         {BUFx12_ASAP7_75t_L}
-set cts_root_buffer     BUFx24_ASAP7_75t_L
-set cts_max_skew        30
-set cts_max_slew        30
-set clock_net_slew      38
-set clock_route_slew    52
-set clock_driver_sizes  {
-    {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-     ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-}
+# The tree aims 20 ps under the 60 ps limit, since leaf slews rise by
+# about that much once clock nets are routed.
+set cts_buffers       {BUFx12_ASAP7_75t_L}
+set cts_root_buffer   BUFx24_ASAP7_75t_L
+set cts_max_skew      30
+set cts_max_slew      40
+set clock_root_buffer BUFx12_ASAP7_75t_L
 
-# Each clock port drives one small buffer beside it, since the port's
-# driving cell cannot drive the wire to the root buffer within the limit
-set clock_input_buffer  BUFx4_ASAP7_75t_L
-
-# The macros' clock pins get a tree of their own from the clock input,
-# ahead of the registers by an offset derived at FF from the macros' hold,
-# B0's hold uncertainty and the shortest paths into the macros. A share of
-# the macro inputs is met by the offset alone, the rest by hold repair.
-# Delay buffers ahead of the register tree set the offset.
-set macro_tree_buffers  {BUFx12_ASAP7_75t_L}
-set macro_hold_cover    0.90
-set b0_hold_uncertainty 10
-set clock_delay_buffer  BUFx12_ASAP7_75t_L
-set clock_delay_limit   8
+# Macro clock offset at FF that the specification, section 8.4, asks for
+set macro_clock_offset 40
 
 # Hold is repaired toward B0's 10 ps uncertainty, 5 ps over A0's, with
 # the kit's delay cells freed for hold repair alone.
-set hold_margin         5
-set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_area_limit     0.07
+set hold_margin       5
+set hold_cells        {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_area_limit   0.07
 
 # ----------------------------------------------------------------------
 # Routing
@@ -395,9 +374,9 @@ set hold_area_limit     0.07
 # Global route capacity kept back on every signal layer, the platform's
 # value. Setup at global route must lie within the window of zero for the
 # detailed route to run. The first full pass routes to GDS while setup
-# at global route is still open by about 60 ps, so the window admits 80.
+# at global route is still open by about 20 ps, so the window admits 40.
 set route_layer_adjustment 0.25
-set route_setup_window     80
+set route_setup_window     40
 
 # Routed clock nets add about 100 ps of latency and skew over the tree's
 # own estimate, so repair on global routes runs at a higher effort.
