@@ -121,9 +121,9 @@ foreach bank {0 1 2 3} {
         set stack 0
         foreach name $names {
             if {$north} {
-                set y [expr {$core_uy - ($stack + 1) * $height - $stack * $macro_stack_gap}]
+                set y [expr {$core_uy - ($stack + 1) * $height}]
             } else {
-                set y [expr {$core_ly + $stack * ($height + $macro_stack_gap)}]
+                set y [expr {$core_ly + $stack * $height}]
             }
             put_macro $name $x $y $orientation
             incr stack
@@ -137,8 +137,8 @@ foreach bank {0 1 2 3} {
 
 # The intake pair above the invalidation-queue pair, centred in the band
 # between the north and south snoop-tag columns.
-set band_low  [expr {$core_ly + 2 * $tag_height + $macro_stack_gap}]
-set band_high [expr {$core_uy - 2 * $tag_height - $macro_stack_gap}]
+set band_low  [expr {$core_ly + 2 * $tag_height}]
+set band_high [expr {$core_uy - 2 * $tag_height}]
 set stack_height [expr {$intake_height + $queue_gap + $invq_height}]
 set invq_y   [expr {($band_low + $band_high - $stack_height) / 2.0}]
 set intake_y [expr {$invq_y + $invq_height + $queue_gap}]

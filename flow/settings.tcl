@@ -244,11 +244,6 @@ set site_width       0.054
 # macro, so a halo of 2 um would leave an 18 um channel without cells.
 set macro_halo          1.0
 set pin_channel_min     18.0
-
-# The snoop-tag macros stand two high. Their clock pin lies 0.17 um below
-# the top edge, and with the macros abutted the router reached it only
-# through the upper macro's blockage (4 spacing markers in R05 and R07).
-set macro_stack_gap     2.0
 set queue_channel       18.0
 set queue_gap           6.0
 
