@@ -62,3 +62,12 @@ global routes (commit of this record), and review finding R10, the clock
 slew limit and the data-net slew limit stay open. The macro branch remains
 in commit 1c24226 for the closure step, which must balance the gated
 subtrees against the delayed register root before the branch comes back.
+
+Two further trials on the single tree moved the layout slightly. A 2 um gap
+between the stacked snoop-tag macros, meant to clear the router's 4 M4
+spacing markers at their clock pins, gave -120.2 ps at global route before
+repair and -64.4 ps after it, against -19.7 ps on the abutted floorplan;
+letting the setup repair spend more area for each percent of the period on
+top of that gave -72.0 ps. The repair's end point thus moves by tens of
+picoseconds with small changes of placement, and the first full pass keeps
+the abutted floorplan of the last row of Table 1.
