@@ -241,3 +241,66 @@ own-scan-case: $(OWN_NETLIST)
 own-reset-x-case own-vt-case:
 	@mkdir -p $(OWN_DIR)/cases
 	$(MAKE) --no-print-directory $(patsubst own-%,check-%,$@) CHECK_DIR=$(OWN_DIR)/cases
+
+# ----------------------------------------------------------------------
+# Random start state of the RTL
+# ----------------------------------------------------------------------
+
+# The bench in Verilator from random register and memory contents, as the
+# gate-level check starts the netlists, on the two reset tests. The build
+# takes about three minutes and each run about a second.
+
+RANDOM_DIR    := $(CHECK_DIR)/random_start
+RANDOM_TESTS  := core_reset ring_reset
+RANDOM_STARTS := 1 2 3 ones zeros
+RANDOM_BUILD   = taskset -c $(FLOW_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+                 -Wno-style --x-initial unique --x-assign unique --top-module pwc_tb -j 4
+RANDOM_CASE   := $(CHECK_DIR)/random_start_case
+
+.PHONY: check-random-start check-random-start-case
+
+# Build and run in folder $(1), with patch $(2) applied to a copy of the RTL
+random_start = rm -rf $(1); mkdir -p $(1); \
+    python3 checks/reset_x.py --work $(1) --kit $(PLATFORM_DIR)/verilog/stdcell $(if $(2),--patch $(2)) \
+        > $(1)/files.log 2>&1 || { cat $(1)/files.log; exit 1; }; \
+    { grep -v "/reset_x_tb.sv$$" $(1)/files.f; echo tb/pwc_ref_model.sv; echo tb/pwc_tb.sv; } > $(1)/bench.f; \
+    $(RANDOM_BUILD) --Mdir $(1)/obj -o bench -f $(1)/bench.f > $(1)/build.log 2>&1 \
+        || { tail -20 $(1)/build.log; echo "FAIL random_start: the bench does not build"; exit 1; }; \
+    failed=0; \
+    for test in $(RANDOM_TESTS); do for start in $(RANDOM_STARTS); do \
+        case $$start in \
+            ones)  options="+verilator+rand+reset+1";; \
+            zeros) options="+verilator+rand+reset+0";; \
+            *)     options="+verilator+rand+reset+2 +verilator+seed+$$start";; \
+        esac; \
+        log=$(1)/$$test.$$start.log; \
+        timeout 300 taskset -c $(FLOW_CPUS) $(1)/obj/bench +test=$$test $$options > $$log 2>&1; \
+        status=$$?; \
+        if [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+            echo "random start: $$test $$start PASS"; \
+        else \
+            echo "random start: $$test $$start FAIL, exit $$status, see $$log"; \
+            grep -m 3 "BENCH FAIL\|%Error" $$log | sed 's/^/    /'; \
+            failed=$$((failed + 1)); \
+        fi; \
+    done; done; \
+    if [ $$failed -ne 0 ]; then echo "FAIL random_start: $$failed runs failed"; exit 1; fi; \
+    echo "PASS random_start"
+
+check-random-start:
+	@$(call random_start,$(RANDOM_DIR))
+
+# The reset invalidation request of the ring sequencer loses its reset in a
+# patched copy of the RTL. From all ones it queues a reset invalidation
+# before the register fetch, and the bench then writes CTRL into a ring
+# node that is still in reset.
+check-random-start-case:
+	@mkdir -p $(RANDOM_CASE)_patch/a/rtl $(RANDOM_CASE)_patch/b/rtl
+	@cp rtl/pwc_ring.sv $(RANDOM_CASE)_patch/a/rtl/
+	@grep -v "^      reset_inv_req   <= 1'b0;$$" rtl/pwc_ring.sv > $(RANDOM_CASE)_patch/b/rtl/pwc_ring.sv
+	@cd $(RANDOM_CASE)_patch && { diff -u a/rtl/pwc_ring.sv b/rtl/pwc_ring.sv > lost_reset.patch; test $$? -eq 1; }
+	@($(call random_start,$(RANDOM_CASE),$(abspath $(RANDOM_CASE)_patch/lost_reset.patch))) \
+	    > $(RANDOM_CASE).log 2>&1; \
+	    status=$$?; cat $(RANDOM_CASE).log; \
+	    test $$status -ne 0 && grep -q "^random start: core_reset ones FAIL" $(RANDOM_CASE).log \
+	    && grep -q "^random start: core_reset zeros PASS" $(RANDOM_CASE).log

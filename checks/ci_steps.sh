@@ -42,6 +42,8 @@ step scan make check-scan
 step scan_case make check-scan-case
 step reset_x make check-reset-x
 step reset_x_case make check-reset-x-case
+step random_start make check-random-start
+step random_start_case make check-random-start-case
 step vt_mix make check-vt
 step vt_mix_case make check-vt-case
 step early make early
