@@ -98,7 +98,11 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 	$(FLOW_ENV) FLOW_IMAGE_STAGE=place $(PICTURE) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
 
-image: $(FLOW_DIR)/place.png
+$(FLOW_DIR)/route.png: $(FLOW_DIR)/route.odb flow/image.tcl
+	$(FLOW_ENV) FLOW_IMAGE_STAGE=route $(PICTURE) flow/image.tcl > $(FLOW_DIR)/image_route.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/image_route.log; exit 1; }
+
+image: $(FLOW_DIR)/place.png $(FLOW_DIR)/route.png
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets

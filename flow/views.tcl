@@ -38,7 +38,7 @@ if {$view_kind eq "layout"} {
     write_spef [file join $view_dir pwc_top.spef]
     write_sdc -no_timestamp [file join $view_dir pwc_top.sdc]
     puts "views: LEF, netlist, SPEF and SDC in $view_dir"
-    return
+    exit 0
 }
 
 # ----------------------------------------------------------------------
