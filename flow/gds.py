@@ -7,9 +7,10 @@
 # The DEF is read with the technology and cell LEFs and the layer map of
 # the kit's KLayout technology. Standard cells take their layout from the
 # kit's GDS libraries and stay instances. The memory macros have no layout
-# in the kit; they keep their LEF pins, labelled, as an abstract cell, so
-# that the GDS holds every pin that the top reaches. The script fails if
-# any other cell is left without a layout.
+# in the kit and stay empty cells, as black boxes: their LEF pins are
+# 24 nm squares, narrower than the M4 width rule, so drawing them would
+# only add rule markers. The script fails if any other cell is left
+# without a layout.
 
 import os
 import sys
@@ -47,8 +48,6 @@ def main(def_path, gds_path):
         cells.append(library)
     config.macro_layouts = cells
     config.macro_resolution_mode = 0
-    config.produce_lef_pins = True
-    config.produce_lef_labels = True
     options.lefdef_config = config
 
     layout = db.Layout()
@@ -57,26 +56,14 @@ def main(def_path, gds_path):
     if top is None:
         sys.exit("gds: no top cell in %s" % def_path)
 
-    # The reader leaves the macros as ghost cells; each takes its LEF pins
+    # The reader leaves the macros as ghost cells, which would not be
+    # written; they become empty cells
     for master in MACRO_MASTERS:
         target = layout.cell(master)
-        if target is None:
-            continue
-        abstract = db.Layout()
-        abstract_options = tech.load_layout_options
-        abstract_config = abstract_options.lefdef_config
-        abstract_config.lef_files = [os.path.join(lef_dir, TECH_LEF)]
-        abstract_config.paths_relative_to_cwd = True
-        abstract_options.lefdef_config = abstract_config
-        abstract.read(os.path.join(lef_dir, master + ".lef"), abstract_options)
-        source = abstract.cell(master)
-        if source is None or source.is_empty():
-            sys.exit("gds: no pins read for %s" % master)
-        target.ghost_cell = False
-        target.copy_tree(source)
+        if target is not None:
+            target.ghost_cell = False
 
-    # Every master in the top must have a layout: a kit cell with shapes,
-    # or a memory macro with its LEF pins
+    # Every master in the top but the memory macros must have a layout
     library_names = set()
     for library in cells:
         library_names.update(c.name for c in library.each_cell())
@@ -93,8 +80,6 @@ def main(def_path, gds_path):
                 missing.append(name)
             continue
         if base in MACRO_MASTERS:
-            if cell.is_empty():
-                missing.append(name)
             continue
         if base not in library_names or cell.is_empty():
             missing.append(name)
