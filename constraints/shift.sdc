@@ -52,6 +52,11 @@ set_input_delay {*}$ring_clock -min 0    [get_ports ring_rst_n]
 # two clocks are timed together here, setup and hold, on the scan inputs.
 # Shift selects the scan input of every register, so the functional
 # crossings of the ring node into D pins carry nothing in this mode and
-# their hold across the two clocks is not a real check.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_pins u_ring.*/D]
-set_false_path -hold -from [get_clocks clk]      -to [get_pins u_ring.*/D]
+# their hold across the two clocks is not a real check. The lists name the
+# crossings' destination registers on each side, so that no path inside
+# one clock is cut; the cell suffix keeps perr apart from perr_copy.
+set_false_path -hold -from [get_clocks ring_clk] \
+    -to [get_pins {u_ring.got_*/D u_ring.seen_*/D u_ring.bankdis_applied*/D u_ring.cfg_enable*/D
+                   u_ring.flush_wanted*/D u_ring.inject_pending*/D u_ring.perr*$_SDFF_PP0_/D}]
+set_false_path -hold -from [get_clocks clk] \
+    -to [get_pins {u_ring.copy_*/D u_ring.perr_copy*/D}]
