@@ -135,7 +135,13 @@ passed. Table 1 lists the findings.
        derived (section 8.4).
      - Hold-buffer area script after the A0 clock tree and hold repair at
        10 ps, with the FF paths into macro pins and the offset reported at
-       each corner. Hold cells took 3.6% of the cell area after routing (R05), but the macro clock offset is not built: the macros are clocked 39 ps late to 9 ps early at FF, because the pin channels hold no rows (R05). Open.
+       each corner. Open. With 1 um halos the pin channels now hold rows, and a
+       branch of the macros' own, led by an offset derived at FF (25.9 ps),
+       clocked them 28 to 49 ps ahead of the registers at FF, but left setup
+       at -102 ps at SS on global routes (R06). The first full pass (R07)
+       uses the builder's single tree: the macros are clocked 12 ps late to
+       10 ps early at FF, and the hold-area check counts 18,496 hold cells of
+       1,171.6 um2, 5.26% of the cell area.
    * - R11
      - A0 closed at zero margin leaves about a third of its repaired hold
        endpoints under 5 ps and every net between 75 and 100 ps failing at
@@ -144,7 +150,10 @@ passed. Table 1 lists the findings.
      - A0's flow repairs hold to 10 ps and slew to 75 ps, and its placement
        keeps room at macro input pins (section 8.5).
      - B0 pre-ECO timing, failing instances at or below about 1%. The ECO's
-       disturbed-instance count at or below 5%. Planned: needs the routed A0 layout.
+       disturbed-instance count at or below 5%. make own-checks times the
+       routed A0 layout under B0's hold uncertainty and slew limit (own-b0):
+       on R07, 648 instances fail (2 on hold endpoints, 646 slew drivers)
+       against 1,762 at 1%. The ECO itself is open.
    * - R12
      - M6 and M8 both run horizontally, so the grid reaches M5 and M6 only
        through M7. Via stacks under the reserved stripes put metal on reserved
@@ -155,7 +164,11 @@ passed. Table 1 lists the findings.
        straps only in the unreserved part, and M7's signal budget is stated
        (section 7.4).
      - Reserved-M7 script on the routed DEF, check_power_grid, and static IR
-       drop at SS at or below 18.9 mV. At placement the floorplan check finds the stripes on the power pitch with no supply shape on them; the routed check is planned.
+       drop at SS at or below 18.9 mV. On the routed layout of R07 the
+       reserved-M7 script finds no shape on a stripe and the grid check
+       passes. Static drop with the bumps as sources is 69.0 mV (VDD) and
+       63.8 mV (VSS) at the queue macros on the west edge, and at most
+       about 17 mV elsewhere. Open.
    * - S1
      - A line was evicted and then written by the host. The snoop missed and
        was answered while the eviction's invalidation still waited in the
