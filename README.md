@@ -102,7 +102,7 @@ bad input from `tests/cases/`.
 `make signoff` rebuilds the level from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off command and then every own check
 of the final layout (`make own-checks`), and prints each result. The
-sign-off command alone took about 1 h 45 min with `-j 8` at this size,
+sign-off command alone took 2 h 7 min with `-j 8` at this size (R07),
 most of it in the deck's 222 windows and the constraint audits, and the
 own checks about 50 minutes, so the target is not part of CI.
 
