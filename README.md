@@ -50,7 +50,7 @@ The following table gives each target against what was measured.
 | walk rate, lock-step layout | min(1, WALKERS/32) = 0.5 walks/cycle | 0.572 (1,144 in 2,000 cycles) | bench workload |
 | snoop rate | 1 per cycle | 1.00 (2,000 in 2,000 cycles) | bench workload |
 | hit latency per level | at most 8 cycles | 7 cycles | bench latency |
-| size | about 80,000 instances | 92,707 cells synthesized, 176,178 instances routed without fill (open) | R01, R07 |
+| size | about 80,000 instances | 92,707 cells synthesized; routed, 164,581 cells without taps and fill, 176,178 instances with taps (open) | R01, R07 |
 | WALKERS | 16 to 48, planned 40 | 16 | R01 |
 | utilization at first placement | 56% | 55.98% | R04 |
 | scan | 16 chains | 16 chains, 22,807 flops, 2 lockup latches; a pattern shifts through every chain | R07, make own-checks |
