@@ -97,7 +97,9 @@ markers or negative routed slack that signoff/pending does not list, the
 equivalence of the routed netlist with the RTL, the GDS merge, the reserved
 M7 tracks and the hold-cell area of the routed layout. It ends with a count
 of passed and failed steps. Each check written here is also run once on a
-bad input from `tests/cases/`.
+bad input from `tests/cases/`. In a clean clone with an empty HOME it
+passed all 25 steps in 30 minutes (commit 1668d45; later commits change
+documents and signoff/pending only).
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off command and then every own check
