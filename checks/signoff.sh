@@ -7,6 +7,15 @@ cd "$(dirname "$0")/.."
 
 out=${SIGNOFF_OUT:-build/signoff/pwc}
 jobs=${SIGNOFF_JOBS:-3}
+# SIGNOFF_RECORD=1 writes this run's figures to runs/signoff.csv; without
+# it the run compares its figures with that file.
+record_flag=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record_flag=(--record)
+fi
+# The own checks run beside the sign-off command, on cores of their own
+own_cpus=${OWN_CPUS:-12-14}
+own_threads=${OWN_THREADS:-3}
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
 
@@ -32,9 +41,15 @@ else
   exit 1
 fi
 
+# The project's own checks on the final layout, beside the sign-off command
+own_start=$SECONDS
+make own-checks FLOW_CPUS="$own_cpus" FLOW_THREADS="$own_threads" \
+  > "$log_dir/own_checks.log" 2>&1 &
+own_pid=$!
+
 # The sign-off command, whole
 start=$SECONDS
-signoff run signoff/pwc.toml -j "$jobs" --out "$out" > "$log_dir/signoff.log" 2>&1
+signoff run signoff/pwc.toml -j "$jobs" "${record_flag[@]}" --out "$out" > "$log_dir/signoff.log" 2>&1
 verdict=$(grep -o "SIGNOFF [A-Z]*" "$log_dir/signoff.log" | tail -n 1)
 grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) " "$log_dir/signoff.log"
 echo "$verdict"
@@ -44,12 +59,10 @@ case "$verdict" in
   *)              record signoff FAIL $((SECONDS - start)) ;;
 esac
 
-# The project's own checks on the final layout
-start=$SECONDS
-if make own-checks > "$log_dir/own_checks.log" 2>&1; then
-  record own-checks PASS $((SECONDS - start))
+if wait "$own_pid"; then
+  record own-checks PASS $((SECONDS - own_start))
 else
-  record own-checks FAIL $((SECONDS - start))
+  record own-checks FAIL $((SECONDS - own_start))
 fi
 grep -E "^(PASS|FAIL) " "$log_dir/own_checks.log"
 

@@ -102,11 +102,15 @@ passed all 25 steps in 30 minutes (commit 1668d45; later commits change
 documents and signoff/pending only).
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the
-hand-off views, runs the whole sign-off command and then every own check
-of the final layout (`make own-checks`), and prints each result. The
-sign-off command alone took 2 h 7 min with `-j 8` at this size (R07),
-most of it in the deck's 222 windows and the constraint audits, and the
-own checks about 50 minutes, so the target is not part of CI.
+hand-off views, runs the whole sign-off command and, beside it on cores of
+their own (`OWN_CPUS`, `OWN_THREADS`), every own check of the final layout
+(`make own-checks`), and prints each result. `SIGNOFF_JOBS` sets the
+sign-off command's cores. With `SIGNOFF_RECORD=1` the run writes its
+figures to `runs/signoff.csv`; without it, the sign-off command's record
+check compares the run's figures with that file. The sign-off command
+alone took 2 h 7 min with `-j 8` at this size (R07), most of it in the
+deck's 222 windows and the constraint audits, so the target is not part
+of CI.
 
 | target | what it does |
 |---|---|
