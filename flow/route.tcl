@@ -105,7 +105,7 @@ save_stage route
 # Reports on extracted wires
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 read_constraints
 report_stage_figures route $start
 report_checks -path_delay max -scenes $slow_corner -group_path_count $report_paths -format end \
