@@ -75,8 +75,8 @@ check-flow-case:
 # Equivalence of the routed netlist with the RTL
 # ----------------------------------------------------------------------
 
-equivalence: $(FLOW_DIR)/route.odb
-	$(EQUIVALENCE) $(FLOW_DIR)/route.odb $(FLOW_DIR)/synth/stages
+equivalence: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	$(EQUIVALENCE) $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/synth/stages
 
 # ----------------------------------------------------------------------
 # Routed layout: router DRC and slack against the pending list
@@ -84,8 +84,8 @@ equivalence: $(FLOW_DIR)/route.odb
 
 .PHONY: check-route check-route-case
 
-check-route: $(FLOW_DIR)/route.odb
-	tclsh checks/route_gate.tcl $(FLOW_DIR)/reports/route_figures.rpt $(FLOW_DIR)/reports/route_drc.rpt signoff/pending
+check-route: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	tclsh checks/route_gate.tcl $(FLOW_DIR)/reports/$(FINAL_STAGE)_figures.rpt $(FLOW_DIR)/reports/$(FINAL_STAGE)_drc.rpt signoff/pending
 
 # The gate must refuse negative slack and a DRC marker that no row lists
 check-route-case:

@@ -72,7 +72,7 @@ check-vt-case:
 # Every result is reported; own-checks fails if any one fails. Timing runs
 # take one OpenROAD session for each corner and mode, one at a time.
 
-FINAL_DEF     ?= build/flow/route.def
+FINAL_DEF     ?= build/flow/eco.def
 OWN_DIR       ?= build/checks_own
 OWN_NAME      := $(basename $(notdir $(FINAL_DEF)))
 OWN_SPEF      := $(OWN_DIR)/$(OWN_NAME).spef

@@ -20,13 +20,16 @@ SCAN_FILES      := flow/settings.tcl flow/scan.tcl
 PLACE_FILES     := flow/settings.tcl flow/place.tcl
 CTS_FILES       := flow/settings.tcl flow/cts.tcl
 ROUTE_FILES     := flow/settings.tcl flow/route.tcl
+ECO_FILES       := flow/settings.tcl flow/eco.tcl
+# The final layout: the routed database after its repair
+FINAL_STAGE     := eco
 
 # Stamp: $(1) stamp file, $(2) input files, $(3) settings text
 flow_stamp = mkdir -p $(dir $(1)) && \
              { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
              { cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
 
-.PHONY: synth floorplan scan place cts route image check-floorplan check-floorplan-case check-bumps check-bumps-case flow-force
+.PHONY: synth floorplan scan place cts route eco image check-floorplan check-floorplan-case check-bumps check-bumps-case flow-force
 
 flow-force:
 
@@ -88,21 +91,30 @@ $(FLOW_DIR)/route.odb: $(FLOW_STAMPS)/route
 	    || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 	@grep -h "^route:" $(FLOW_DIR)/route.log; sed "/^$$/q" $(FLOW_DIR)/reports/route_figures.rpt
 
+$(FLOW_STAMPS)/eco: $(FLOW_DIR)/route.odb flow-force
+	@$(call flow_stamp,$@,$(FLOW_DIR)/route.def $(ECO_FILES) $(SDC_FILES),$(LAYOUT))
+
+$(FLOW_DIR)/eco.odb: $(FLOW_STAMPS)/eco
+	$(FLOW_ENV) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+	@grep -h "^eco:" $(FLOW_DIR)/eco.log; sed "/^$$/q" $(FLOW_DIR)/reports/eco_figures.rpt
+
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 	$(FLOW_ENV) FLOW_IMAGE_STAGE=place $(PICTURE) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/image.log; exit 1; }
 
-$(FLOW_DIR)/route.png: $(FLOW_DIR)/route.odb flow/image.tcl
-	$(FLOW_ENV) FLOW_IMAGE_STAGE=route $(PICTURE) flow/image.tcl > $(FLOW_DIR)/image_route.log 2>&1 \
+$(FLOW_DIR)/$(FINAL_STAGE).png: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/image.tcl
+	$(FLOW_ENV) FLOW_IMAGE_STAGE=$(FINAL_STAGE) $(PICTURE) flow/image.tcl > $(FLOW_DIR)/image_route.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/image_route.log; exit 1; }
 
-image: $(FLOW_DIR)/place.png $(FLOW_DIR)/route.png
+image: $(FLOW_DIR)/place.png $(FLOW_DIR)/$(FINAL_STAGE).png
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets
@@ -139,20 +151,20 @@ VIEW_ROLE_ss  := slow
 VIEW_ROLE_tt  := typical
 VIEW_ROLE_ff  := fast
 
-$(FLOW_DIR)/pwc.gds: $(FLOW_DIR)/route.odb flow/gds.py
-	$(GDS_MERGE) flow/gds.py $(FLOW_DIR)/route.def $@ > $(FLOW_DIR)/gds.log 2>&1 \
+$(FLOW_DIR)/pwc.gds: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/gds.py
+	$(GDS_MERGE) flow/gds.py $(FLOW_DIR)/$(FINAL_STAGE).def $@ > $(FLOW_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@grep -h "^gds:" $(FLOW_DIR)/gds.log
 
 gds: $(FLOW_DIR)/pwc.gds
 
-$(VIEW_DIR)/pwc_top.lef: $(FLOW_DIR)/route.odb flow/views.tcl
+$(VIEW_DIR)/pwc_top.lef: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/views.tcl
 	@mkdir -p $(VIEW_DIR)
 	$(FLOW_ENV) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_KIND=layout $(LAYOUT) flow/views.tcl \
 	    > $(VIEW_DIR)/layout.log 2>&1 || { tail -20 $(VIEW_DIR)/layout.log; exit 1; }
 
 # One session for each corner
-$(VIEW_DIR)/pwc_top_%.lib: $(FLOW_DIR)/route.odb flow/views.tcl
+$(VIEW_DIR)/pwc_top_%.lib: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/views.tcl
 	@mkdir -p $(VIEW_DIR)
 	$(FLOW_ENV) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_KIND=timing VIEW_CORNER=$(VIEW_ROLE_$*) \
 	    $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/timing_$*.log 2>&1 \

@@ -388,6 +388,17 @@ set filler_cells           {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASA
 set route_end_iteration    64
 
 # ----------------------------------------------------------------------
+# Repair of the routed database
+# ----------------------------------------------------------------------
+
+# Ports that case analysis holds constant in every mode, whose nets
+# sign-off still judges for slew
+# The stage whose database is the final layout
+set final_stage           eco
+set eco_test_ports        {scan_en test_mode}
+set eco_limit_rounds      2
+
+# ----------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------
 

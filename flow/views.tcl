@@ -20,10 +20,10 @@ set corner_libs [dict create slow $slow_libs typical $typical_libs fast $fast_li
 set corner_name [dict create slow ss typical tt fast ff]
 set corner [expr {$view_kind eq "timing" ? $::env(VIEW_CORNER) : "slow"}]
 foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
-read_db [file join $build_dir route.odb]
+read_db [file join $build_dir $final_stage.odb]
 
 # Parasitics of the routed wires
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 
 # ----------------------------------------------------------------------
 # Layout views

@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/pwc_top.v"
-def   = "build/flow/route.def"
+def   = "build/flow/eco.def"
 gds   = "build/flow/pwc.gds"
 
 # ----------------------------------------------------------------------
