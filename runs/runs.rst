@@ -24,13 +24,18 @@ macros included. Overflow and DRC count only once routing runs.
    R05   47dcfb6  det. route  16         -8.81     -0.083    +2.16 FF  0      4     n/a        165,828
    R06   13420c1+ glob. route 16         -102.3    -83.0     +0.5 FF   0      n/a   n/a        179,743
    R07   3972529  sign-off    16         +2.9      0         +4.1 FF   0      4     64,084     176,178
+   R08   51e4e59  sign-off    16         +2.9      0         -191.8 sh 0      4     64,084     176,178
+   R09   0a15251  repair      16         +0.29     0         +5.09 FF  0      4     n/a        n/a
+   R10   0a15251  sign-off    16         +8.0      0         +4.1 FF   0      4     64,133     176,879
    ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
 
 R01 is recorded in r01_first_synthesis.rst, R02 and R03 in
 r02_placed_timing.rst, R05 in r05_first_route.rst, R06 (trials of the
 macro clock branch; its row is the first trial) in r06_clock_tree_trials.rst,
 R07 (the first whole sign-off run; its timing is the sign-off command's) in
-r07_first_full_pass.rst; R05's instance count
+r07_first_full_pass.rst, R08 to R10 (make signoff from a clean checkout
+twice, and the repair of the routed database; R08's hold is shift mode's,
+R09's timing the flow's) in r08_clean_signoff.rst; R05's instance count
 leaves out the 154,470 fill cells. R04 is the layout of the landed flow; the flush rule
 of the invalidation queue and the supply connection of added cells changed
 between R03 and R04, and the 20 ps between them lies within the spread of

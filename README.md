@@ -17,47 +17,46 @@ the pin channels between mirrored macros, cell density in colour.*
 ## Status
 
 The first full pass is complete and the block is **not signed off**. The
-RTL is frozen with its outline (below). The flow runs at full size from
-synthesis through scan, placement, clock tree, routing and fill to GDS and
-the hand-off views, and the sign-off command ran whole on that layout in
-all three modes at SS, TT and FF (run R07, 2 h 7 min). Timing is met in
-every mode and corner and 20 of its checks passed. The verdict was SIGNOFF
-FAIL: three pending rows no longer failed and were removed, the test modes'
-hold exceptions cut too much (mended and checked by the early run), and the
-GDS merge drew the memory macros' pins, which the deck refused (mended and
-checked by a run of drc and lvs). The rest is open, as listed below.
-The layout figures come from the layout of commit 3972529 (later commits
-change the test modes' constraints, the GDS merge, the bench and
-documents); the runs are in [runs/runs.rst](runs/runs.rst).
+RTL is frozen with its outline (below). `make signoff` rebuilt the level
+from a clean checkout of commit 0a15251 to GDS and the hand-off views,
+with the routed database repaired in a stage of its own, and the sign-off
+command ran whole in all three modes at SS, TT and FF (run R10, 1 h 52
+min). Its verdict is **SIGNOFF OPEN**: every check passed except
+electrical (10 data pins over 100 ps at SS), ir (static drop at the west
+queue macros) and routing (4 router markers), which are open on their
+pending rows. Of the own checks, clock slew fails (11 pins over 60 ps at
+SS); the others pass. The figures below come from R10 unless the table
+names another run; later commits change documents, signoff/pending and
+runs/signoff.csv only. The runs are in [runs/runs.rst](runs/runs.rst).
 
 The following table gives each target against what was measured.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func at SS | 833 ps | +2.9 ps (sign-off); -21.1 ps by the flow's own extraction | R07 |
-| hold at FF | 0 with 5 ps uncertainty | +4.1 ps, every mode | R07 |
-| setup, shift and capture | 10 ns | +4,584 and +252 ps at SS | R07 |
-| hold buffers | under 7% of cell area | 5.26% (18,496 cells, 1,171.6 um2) | R07, make own-checks |
-| A0 under B0's limits (R11) | about 1% of instances | 648 of 176,178 (limit 1,762) | R07, make own-checks |
-| router and deck DRC | none | 4 router markers at the snoop-map clock pins (open); the deck finds none outside the rules that stock blocks break | R07 |
-| LVS, equivalence, gate-level bench | pass | pass | R07 |
-| clock slew | 60 ps at every tree pin | 11 pins over at SS, worst 81.9 ps (open) | R07, make own-checks |
+| setup, func at SS | 833 ps | +8.0 ps (sign-off); +0.29 ps by the flow's own extraction | R10, R09 |
+| hold at FF | 0 with 5 ps uncertainty | +4.1 ps, every mode | R10 |
+| setup, shift and capture | 10 ns | +4,584 and +252 ps at SS | R10 |
+| hold buffers | under 7% of cell area | 5.27% (18,571 cells, 1,176.0 um2) | R10, make own-checks |
+| A0 under B0's limits (R11) | about 1% of instances | 408 of 176,879 (limit 1,769) | R10, make own-checks |
+| router and deck DRC | none | 4 router markers at the snoop-map clock pins (open); the deck finds none outside the rules that stock blocks break | R10 |
+| LVS, equivalence, gate-level bench | pass | pass | R10 |
+| clock slew | 60 ps at every tree pin | 11 pins over at SS, worst 81.2 ps (open) | R10, make own-checks |
 | macro clock offset (R10) | ahead of the registers by an offset derived at FF | built in R06 (28 to 49 ps) at a cost of 80 ps of setup; R07 uses one tree, 12 ps late to 10 ps early (open) | R06, R07 |
-| data-net slew | 100 ps | 6,789 pins over at SS, worst 436 ps on scan-enable pins (open) | R07 |
-| static drop | 18.9 mV per rail at SS | 69.0 mV VDD, 63.8 mV VSS at the west queue macros, about 17 mV elsewhere (open) | R07 |
-| power at SS | about 132 mW estimated | 196.3 mW from the workload, 172.4 mW of it in the macros' Liberty and stated power | R07 |
-| reserved M7 tracks (R12) | no shape on a reserved track | none | R07, make own-checks |
+| data-net slew | 100 ps | 10 pins over at SS, worst 123 ps, none at TT and FF (open); 6,789 before the repair of the scan-enable tree | R10, R08 |
+| static drop | 18.9 mV per rail at SS | 69.0 mV VDD, 63.8 mV VSS at the west queue macros, about 17 mV elsewhere (open) | R10 |
+| power at SS | about 132 mW estimated | 196.4 mW from the workload, 172.4 mW of it in the macros' Liberty and stated power | R10 |
+| reserved M7 tracks (R12) | no shape on a reserved track | none | R10, make own-checks |
 | walk rate, lock-step layout | min(1, WALKERS/32) = 0.5 walks/cycle | 0.572 (1,144 in 2,000 cycles) | bench workload |
 | snoop rate | 1 per cycle | 1.00 (2,000 in 2,000 cycles) | bench workload |
 | hit latency per level | at most 8 cycles | 7 cycles | bench latency |
-| size | about 80,000 instances | 92,707 cells synthesized; routed, 164,581 cells without taps and fill, 176,178 instances with taps (open) | R01, R07 |
+| size | about 80,000 instances | 92,707 cells synthesized; routed, 165,282 cells without taps and fill, 176,879 instances with taps (open) | R01, R10 |
 | WALKERS | 16 to 48, planned 40 | 16 | R01 |
 | utilization at first placement | 56% | 55.98% | R04 |
 | scan | 16 chains | 16 chains, 22,807 flops, 2 lockup latches; a pattern shifts through every chain | R07, make own-checks |
-| Vt mix | SLVT at most 25% of cells | 19.88% | R07, make own-checks |
+| Vt mix | SLVT at most 25% of cells | 19.86% | R10, make own-checks |
 | reset | no control output unknown after reset | none unknown; random start states pass | make check-reset-x, check-random-start |
-| mutants | 26 of 30, 14 of 20 in control | 93.3%, 90.0% in control (4 survivors noted) | R07 |
-| line and branch coverage | 90% | 99.4% of lines, 99.3% of branches | R07 |
+| mutants | 26 of 30, 14 of 20 in control | 93.3%, 90.0% in control (4 survivors noted) | R10 |
+| line and branch coverage | 90% | 99.4% of lines, 99.3% of branches | R10 |
 
 What is closed: the specification and the interface specification; the
 RTL, frozen; the testbench, which passes on the RTL and, from random start
@@ -69,7 +68,7 @@ checks of reserved tracks, hold area, B0 failures, floorplan, scan, reset
 and Vt mix.
 
 What is open is listed in [signoff/pending](signoff/pending) with its
-figure: data-net slew and clock slew, the macro clock offset of review
+figure: 10 data pins over the slew limit at SS and clock slew, the macro clock offset of review
 finding R10, static drop at the west queue macros, the 4 router markers,
 the size against the estimate of 80,000 instances, and the B0 ECO. The
 separate macro clock branch is in commit 1c24226 for the closure step.
@@ -98,8 +97,9 @@ equivalence of the routed netlist with the RTL, the GDS merge, the reserved
 M7 tracks and the hold-cell area of the routed layout. It ends with a count
 of passed and failed steps. Each check written here is also run once on a
 bad input from `tests/cases/`. In a clean clone with an empty HOME it
-passed all 25 steps in 30 minutes (commit 1668d45; later commits change
-documents and signoff/pending only).
+passed all 26 steps (commit 0a15251, which added the repair stage of the routed
+database; later commits change documents, signoff/pending and
+runs/signoff.csv only).
 
 `make signoff` rebuilds the level from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off command and, beside it on cores of
@@ -108,7 +108,7 @@ their own (`OWN_CPUS`, `OWN_THREADS`), every own check of the final layout
 sign-off command's cores. With `SIGNOFF_RECORD=1` the run writes its
 figures to `runs/signoff.csv`; without it, the sign-off command's record
 check compares the run's figures with that file. The sign-off command
-alone took 2 h 7 min with `-j 8` at this size (R07), most of it in the
+alone took 1 h 52 min with `-j 10` at this size (R10), most of it in the
 deck's 222 windows and the constraint audits, so the target is not part
 of CI.
 
