@@ -72,7 +72,7 @@ check-vt-case:
 # Every result is reported; own-checks fails if any one fails. Timing runs
 # take one OpenROAD session for each corner and mode, one at a time.
 
-FINAL_DEF     ?= build/flow/eco.def
+FINAL_DEF     ?= build/flow/repair.def
 OWN_DIR       ?= build/checks_own
 OWN_NAME      := $(basename $(notdir $(FINAL_DEF)))
 OWN_SPEF      := $(OWN_DIR)/$(OWN_NAME).spef
@@ -203,11 +203,12 @@ own-b0-case:
 # Floorplan, scan, reset and Vt mix on the final layout
 # ----------------------------------------------------------------------
 
-# Utilization under the ceiling after repair, pin edges, macro orientation
-# and chains. The reserved stripes have their own check above.
+# Utilization under the ceiling after repair, pin edges, macro orientation,
+# rows beside macro pins and chains. The reserved stripes have their own
+# check above.
 own-floorplan:
 	@mkdir -p $(OWN_DIR)
-	FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_STAGE=placed FLOORPLAN_ONLY="utilization pins orientation chains" \
+	FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_STAGE=placed FLOORPLAN_ONLY="utilization pins orientation rows chains" \
 	    $(LAYOUT_CHECK) checks/floorplan_check.tcl > $(OWN_DIR)/floorplan.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL|floorplan check)" $(OWN_DIR)/floorplan.log; exit $$status
 

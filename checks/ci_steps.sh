@@ -48,7 +48,7 @@ step vt_mix make check-vt
 step vt_mix_case make check-vt-case
 step early make early
 step route make route
-step eco make eco
+step repair make repair
 step route_gate make check-route
 step route_gate_case make check-route-case
 step equivalence make equivalence

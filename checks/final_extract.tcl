@@ -11,6 +11,19 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(FINAL_DEF)
 
+# The technology LEF gives vias no resistance. Sign-off's extraction takes
+# the kit's values, which the platform's RC script holds in kilohms.
+set channel [open [file join $platform_dir setRC.tcl]]
+set vias 0
+foreach line [split [read $channel] \n] {
+    if {[regexp {^set_layer_rc -via (V[0-9]) -resistance (\S+)} $line -> via kilohms]} {
+        [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+        incr vias
+    }
+}
+close $channel
+if {!$vias} { error "final extract: no via resistance in the platform's RC script" }
+
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $::env(FINAL_SPEF)
 

@@ -169,6 +169,7 @@ proc pin_side {macro} {
 }
 
 if {[wanted orientation]} {
+    set stack_reach 1.0
     set faults {}
     if {[llength $macros] != $macro_count} { lappend faults "[llength $macros] macros, expected $macro_count" }
     set pairs 0
@@ -181,6 +182,19 @@ if {[wanted orientation]} {
         set orient [$macro getOrient]
         set north [expr {([$box yMin] + [$box yMax]) / 2 > $middle}]
         set allowed [expr {$north ? {R0 MY} : {MX R180}}]
+
+        # The inner macro of a stack is flipped in y, so that its clock pin
+        # faces the rows rather than the macro beside it toward the core
+        # edge, which stands at most 1 um away
+        foreach other $macros {
+            set obox [$other getBBox]
+            if {[$obox xMin] >= [$box xMax] || [$box xMin] >= [$obox xMax]} continue
+            set stacked [expr {round($stack_reach * $dbu)}]
+            if {($north && [$obox yMin] >= [$box yMax] && [$obox yMin] - [$box yMax] <= $stacked)
+                || (!$north && [$obox yMax] <= [$box yMin] && [$box yMin] - [$obox yMax] <= $stacked)} {
+                set allowed [expr {$north ? {MX R180} : {R0 MY}}]
+            }
+        }
         if {$orient ni $allowed} { lappend faults "[$macro getName] is $orient, expected one of $allowed" }
 
         # The nearest macro in front of the pin edge, overlapping in y
@@ -209,7 +223,46 @@ if {[wanted orientation]} {
     }
     result orientation [expr {![llength $faults]}] [expr {[llength $faults]
         ? "[llength $faults] faults, first: [join [lrange $faults 0 3] {; }]"
-        : "[llength $macros] macros in R0/MY (north) and MX/R180 (south), [expr {$pairs / 2}] mirrored pairs share pin channels"}]
+        : "[llength $macros] macros in R0/MY (north) and MX/R180 (south), inner stacked macros flipped in y, [expr {$pairs / 2}] mirrored pairs share pin channels"}]
+}
+
+# ----------------------------------------------------------------------
+# Rows beside macro pins
+# ----------------------------------------------------------------------
+
+# Every signal and clock pin of a macro needs a row beside it, reaching to
+# the halo, for the hold and clock buffers at that pin. The taps step cuts
+# rows a halo away from each macro and drops pieces too short for a tap.
+if {[wanted rows]} {
+    set reach [expr {round(($macro_halo + 0.5) * $dbu)}]
+    set row_boxes [lmap row [$block getRows] {$row getBBox}]
+    set faults {}
+    set pin_count 0
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set side [pin_side $macro]
+        set x [expr {$side eq "left" ? [$box xMin] - $reach : [$box xMax] + $reach}]
+        set missing 0
+        foreach iterm [$macro getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$iterm getNet] eq "NULL"} continue
+            incr pin_count
+            set pin [$iterm getBBox]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set found 0
+            foreach row $row_boxes {
+                if {[$row xMin] <= $x && $x <= [$row xMax] && [$row yMin] <= $y && $y <= [$row yMax]} {
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} { incr missing }
+        }
+        if {$missing} { lappend faults "[$macro getName]: $missing pins without a row within [microns $reach] um" }
+    }
+    result rows [expr {![llength $faults] && $pin_count}] [expr {[llength $faults]
+        ? "[llength $faults] macros, first: [join [lrange $faults 0 3] {; }]"
+        : ($pin_count ? "$pin_count connected macro pins, each with a row beside it" : "no connected macro pin found")}]
 }
 
 # ----------------------------------------------------------------------

@@ -32,7 +32,7 @@ record() {
 
 # Layout to GDS and the hand-off views
 start=$SECONDS
-if make eco gds views > "$log_dir/build.log" 2>&1; then
+if make repair gds views > "$log_dir/build.log" 2>&1; then
   record build PASS $((SECONDS - start))
 else
   tail -n 20 "$log_dir/build.log"

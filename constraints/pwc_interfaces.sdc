@@ -9,9 +9,13 @@
 # Drivers and loads
 # ----------------------------------------------------------------------
 
-# Timing models for the chip leave the drivers to the chip's own netlist
+# Timing models for the chip leave the drivers to the chip's own netlist.
+# The chip's clock tree drives clk and ring_clk at least as strongly as a
+# BUFx8, which the integration notes require with the transition that it
+# gives at each pin.
 if {![info exists ::pwc_view_timing]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
 }
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]

@@ -361,9 +361,19 @@ Every fakeram pin is on the left edge of the macro in M4, and each macro
 blocks M1 to M4. Macros therefore stand in mirrored pairs, MY beside R0 on
 the north side and R180 beside MX on the south side, with their pin edges
 facing a shared channel. A pin edge never faces the die edge or the back of
-another macro, so the snoop-tag macros face the inside of the block. Every
-macro lies on the manufacturing grid and is placed by a script that finds it
-by its instance name (the microarchitecture description, section 1).
+another macro, so the snoop-tag macros face the inside of the block. The
+snoop-tag macros stand two high, and the clock pin of a 64x256 macro lies
+0.17 um from the edge that the usual orientation turns toward the core
+edge. The inner macro of each stack is therefore flipped in y (MX or R180
+on the north side, R0 or MY on the south side), so that its clock pin faces
+the rows and not the other macro, whose blockage the router cannot pass.
+The two stand 0.2 um apart: each macro's M4 blockage covers it whole, wide
+M4 needs 0.072 um of spacing, and the inner macro's pins must lie on the M4
+tracks, so abutted macros would be left 0.024 um apart. Every pin of every
+macro has a row beside it within 1.5 um, for the hold and clock buffers at
+that pin. Every macro lies on the manufacturing grid and is placed by a
+script that finds it by its instance name (the microarchitecture
+description, section 1).
 
 7.3 Pins
 --------
@@ -442,17 +452,32 @@ the pitch.
    ====== ============ ========== ========== =============================================
 
 The M5 and M6 pitches are half the M7 column, so that at least one VDD and
-one VSS strap cross every macro, the narrowest being 6.08 um wide. The M8
-and M9 straps of each supply are centred on the bumps of section 9: the VDD
-straps pass a quarter bump pitch (12 um) below and left of the core's
-centre, and the VSS straps half a bump pitch beyond.
+one VSS strap cross every macro, the narrowest being 6.08 um wide. The VDD
+straps on M8 and M9 pass 12 um (a quarter bump pitch) below and left of the
+core's centre, and each VSS strap lies 4.8 um above or to the right of a VDD
+strap. Half a bump pitch (24 um) therefore leads from a strap of one supply
+to a strap of the other.
 
-The mesh is fed from bumps on M9, each on a crossing of M8 and M9 straps of
-its own supply. Each supply's bumps form a square array at a 48 um pitch (five
-columns), and the two arrays are offset by 24 um in both directions, so
-neighbouring bumps of opposite supplies are 33.9 um apart. The rows are placed
-symmetrically about the core's centre. On the planned outline this gives 40
-VDD and 48 VSS bumps, about 5 mA each. Section 9 derives the pitch.
+The mesh is fed from bumps on M9, each centred on a crossing of an M8 and an
+M9 strap of its own supply. Each supply's bumps form a square array at a
+48 um pitch with as many rows and columns as the core holds. The VDD array
+is centred on the core to the nearest strap, and each VSS bump stands 24 um
+east and 4.8 um north of a VDD bump. In the block's coordinates, with the
+origin at the lower left corner of the die, the bumps stand at:
+
+* VDD, 54 bumps: x = 5.994 + 48 i (i = 0 to 8), y = 16.050 + 48 j (j = 0 to 5)
+* VSS, 48 bumps: x = 29.994 + 48 i (i = 0 to 7), y = 20.850 + 48 j (j = 0 to 5)
+
+Every point of the core is then within 24 um of a VDD bump in x and in y.
+For VSS the same holds in y, and in x everywhere but the strips along the
+west and east edges, 26.8 um and 31.6 um wide, which have no VSS column.
+Each bump has a 16 um square pad, so the pads of opposite supplies are 8 um
+apart. A pad contacts the M9 strap under it over 16 um, and the drop
+analysis feeds each bump at points every 1.6 um along that strap inside the
+pad (nine points, fewer where the strap ends at the core edge). The
+floorplan stage derives these positions from the straps it has built and
+fails if a bump misses a crossing of its own supply. Section 9 derives the
+pitch and the pad.
 
 8 Timing budgets
 ================
@@ -584,54 +609,122 @@ with the SLVT share unchanged, and hold buffers stay under 7% of cell area.
 9 Power and static IR drop
 ==========================
 
-Static drop is at most 3% of 0.63 V, 18.9 mV, on each rail at SS. Table 16
-gives the power that the drop is computed from. Cell power is an estimate of
-about 1 uW for each instance at 1.2 GHz, until the workload run gives its
-figure.
+Static drop is at most 3% of 0.63 V, 18.9 mV, on each rail at SS, with the
+bumps of section 7.5 as the only sources. The sign-off drop check solves each
+rail's grid from the bump points on M9 down to every cell and macro pin, with
+the kit's resistances (M8 and M9 at 0.4 ohm per square) and the power of the
+workload. The macros' power rests on their Liberty figures and the specified
+additions, so every drop figure of this section is an estimate.
 
-.. table:: Table 16. Power at SS
+9.1 Power
+---------
 
-   ================== ===== ============= ==========
-   item               count power each    total
-   ================== ===== ============= ==========
-   data macros        16    2.0 mW        32 mW
-   tag macros         12    1.5 mW        18 mW
-   queue macros       4     0.5 mW        2 mW
-   cells (estimate)                       80 mW
-   total                                  132 mW
-   ================== ===== ============= ==========
+Table 16 gives the power at SS that the sign-off power check of run R10
+measured on the testbench's sustained workload. A macro draws its Liberty
+power plus the specified power of its kind, which the sign-off configuration
+adds to every instance.
 
-At 0.63 V the total is 210 mA on each rail, 2.14 A/mm2 over the planned core.
-The macros draw about as much for their area as the cells, so the load is
-taken as uniform. M8 and M9 are taken at 0.4 ohm per square, the value
-that sign-off extracts with, so a 1.6 um strap every 9.6 um gives each supply
-a sheet of 0.4 x 9.6 / 1.6 = 2.4 ohm per square in each direction.
+.. table:: Table 16. Power at SS (run R10)
 
-The bump pitch follows from the drop of that sheet between bumps. Each
-supply's bumps form a square array, and the two arrays are offset by half a
-pitch in both directions. A bump then lands on a strap of its own supply only
-where the pitch is an odd multiple of 9.6 um, which leaves 28.8, 48.0 and
-67.2 um as the candidates. A model of one supply's M8 and M9 straps over the
-whole planned core, with open edges and the rows centred, gave the drops of
-Table 17. The grid below M8 adds about 2 mV by hand estimate (rails, M5 to M7
-straps and their vias, each 0.1 to 0.7 mV), or 2.6 mV at the higher power.
+   ================== ===== ============== ================ ==========
+   item               count Liberty, each  specified, each  total
+   ================== ===== ============== ================ ==========
+   data macros        16    3.36 mW        2.0 mW           85.7 mW
+   tag macros         12    3.36 mW        1.5 mW           58.3 mW
+   queue macros       4     6.58 mW        0.5 mW           28.3 mW
+   cells                                                    24.0 mW
+   total                                                    196.4 mW
+   ================== ===== ============== ================ ==========
 
-.. table:: Table 17. Static drop by bump pitch, worst supply (estimates)
+The total is 49% over the 132 mW of the first estimate. The difference lies
+in the macros, whose Liberty power (120.4 mW) comes on top of the specified
+52 mW, while the cells draw 24 mW against the 80 mW estimated. At 0.63 V
+each rail carries 312 mA, 3.0 A/mm2 over the core. The load is not uniform.
+The four queue macros at the west edge draw 11.2 mA each, 45 mA in all,
+from 672 um2 of macro area within a 35 by 51 um region (x = 3.2 to 38.0 um,
+y = 108.3 to 159.1 um), which is 22 times the core's mean density. The data
+and tag macros draw 1.6 to 2 times the mean.
 
-   ========== ============= ========== ============ ===================
-   bump pitch bumps, VDD    mesh drop  mesh drop,   total at cells
-              and VSS                  cells +50%   +50%, share of limit
-   ========== ============= ========== ============ ===================
-   28.8 um    126 and 117   3.2 mV     4.1 mV       6.7 mV, 35%
-   48.0 um    40 and 48     7.6 mV     9.9 mV       12.5 mV, 66%
-   67.2 um    24 and 24     14.3 mV    18.6 mV      21.2 mV, 112%
-   ========== ============= ========== ============ ===================
+9.2 Bump pitch and pad
+----------------------
 
-The pitch is 48 um, the coarsest that stays within the limit if the cells
-draw 50% more than the estimate. At the estimate the worst supply, VDD, drops
-about 7.6 + 2 = 9.6 mV, half the limit. Each bump carries about 5 mA. The
-static IR drop run on the routed layout, with the workload's power and these
-bump positions as sources, is the measure.
+Table 17 gives the worst drop of each rail as the sign-off check's solver
+computes it on the R07 layout (the database that runs R07 and R08 measured),
+with several sets of sources. The queue-macro column is the drop at
+u_invq.u_queue_lo, the worst instance in every row but two (on VSS with
+every M6 or M5 node held the high macro is worse, section 9.3), and the cell
+column the worst standard cell east of x = 50 um. The rows that hold every
+node of one layer at the supply show how the drop divides among the layers.
+The last three rows add the macro grid of section 9.3, in the solver only.
+
+.. table:: Table 17. Static drop at SS by sources, R07 layout (estimates)
+
+   ================================================ ============= ============
+   sources                                          queue macro,  cells,
+                                                    VDD and VSS   VDD and VSS
+   ================================================ ============= ============
+   first map, 40 and 40 bumps, one point each       69.0, 63.8    16.2, 13.1
+   section 7.5, one point a bump                    57.3, 66.0    11.3, 10.9
+   section 7.5, 16 um pads                          51.9, 62.3    8.0, 7.7
+   every M9 node held                               43.7, 46.9    4.0, 3.7
+   every M7 node held                               40.3, 44.0    3.7, 3.3
+   every M6 node held                               20.9, 23.6    3.2, 3.1
+   every M5 node held                               12.7, 14.3    3.1, 3.0
+   section 7.5, pads, queue-macro grid              27.6, 28.2    7.7, 7.7
+   every M9 node held, queue-macro grid             19.6, 12.9    4.0, 3.7
+   pads, queue-macro grid, M8 and M9 at 3.2 um      23.1, 21.5    5.6, 5.3
+   ================================================ ============= ============
+
+The first map left the west strip without bumps (no VDD bump west of x =
+44.4 um and no VSS bump west of x = 20.4 um), left strips 46 um deep without
+bumps at the north edge for VDD and the south edge for VSS, and fed each
+bump at one crossing of its straps. The map of section 7.5 comes within half
+a pitch of every edge, VSS at the west and east edges aside. Its 16 um pads
+lower the cells' drop by a further 30%, because a thin M9 strap takes the
+current better along 16 um than at one crossing. The cells then drop at most
+8.0 mV, 42% of the limit, so the pitch stays at 48 um. The 16 um pads leave
+8 um between the pads of opposite supplies, which stand 24 um apart. A finer
+pitch cannot bring the queue macros within the limit. With every M9 node
+held at the supply they still drop 43.7 and 46.9 mV.
+
+The sign-off drop check on the routed A0 layout of the repair stage, with
+the bumps of section 7.5 as sources, gave the figures of the pads row again:
+51.9 mV on VDD and 62.3 mV on VSS at u_invq.u_queue_lo, and at most 8.0 and
+7.7 mV at the cells east of x = 50 um, with 196.4 mW from its own power
+check. A VDD bump carries 5.8 mA and a VSS bump 6.5 mA on average. The bumps
+over the queue macros carry the most, 15.2 mA (VDD at x = 5.994,
+y = 112.050 um) and 22.6 mA (VSS at x = 29.994, y = 116.850 um).
+
+9.3 Queue macros
+----------------
+
+Below M9 the low invalidation-queue macro loses 43.7 mV on VDD and 46.9 mV
+on VSS (Table 17): about 3 mV down to M7, 20 mV between M7 and M6, and 21
+and 24 mV below M6. The supply pins of a queue macro are 11 to 19 horizontal
+M4 bars across its width. The core grid crosses each 6.08 um
+invalidation-queue macro with one M5 strap of each supply, so a macro's 11.2
+mA passes one M5 strap, one two-cut via on each bar, and the M6 straps
+between the macro and the nearest M7 strap of its supply. M7 straps stand
+only in the unreserved part of each column, and the low invalidation-queue
+macro lies under the first column's reserved stripe, so its VDD current runs
+4.4 um along M6 from the M7 strap at x = 11.92 um. The solver also draws
+each bar's current from the middle of the bar, so the M4 between the middle
+and the strap adds up to 13 mV (2.6 um of 0.096 um M4 on the high macro's
+VSS bars). On VSS the high macro is the worse one below M6, at 29.1 mV.
+
+A macro grid over the four queue macros removes most of the drop below M7:
+M5 straps every 1.92 um for each supply (VDD and VSS 0.96 um apart, the
+core's own M5 straps among them) and M6 straps at the same pitch, from the
+macro to the nearest M7 strap of the supply on either side, with vias at
+every crossing. Added in the solver alone, it brings the queue macros to
+27.6 and 28.2 mV (Table 17). It changes the layout below M8 and takes M6
+tracks over the queue macros, where 116 pins of the west edge between y =
+100 and 165 um enter on M6, so it is not built yet. Even with it the limit
+is not met. VDD still loses 19.6 mV below M9 on the M6 path to the M7 strap,
+and VSS about 15 mV in the mesh around its nearest bump, 24 um east of the
+low macros. M8 and M9 straps of 3.2 um, at the same positions, take 4.5 and
+6.7 mV more off the queue macros. The static drop therefore stays on the
+pending list with the figure of section 9.2.
 
 10 Size and physical targets
 ============================

@@ -40,11 +40,9 @@ proc mean_register_arrival {corner} {
     expr {$sum / $count}
 }
 
-# The macros stay on the tree as the builder puts them. Their clock pins
-# lie at the far end of pin channels that hold no rows at this floorplan,
-# 47 to 84 um from the nearest buffer site, so a branch of their own
-# cannot clock them ahead of the registers without delaying the whole
-# tree; the offset is measured and reported below.
+# The macros stay on the tree as the builder puts them, and their clock
+# offset against the registers is measured and reported below. A branch of
+# their own, clocked ahead, cost about 80 ps of setup (runs/ R06).
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -57,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew
+    -max_skew $cts_max_skew -max_slew $cts_max_slew -useful_skew $cts_useful_skew
 report_cts -out_file [file join $report_dir cts_tree.rpt]
 
 # A clock with few registers can be left without a tree, which gets one

@@ -20,16 +20,16 @@ SCAN_FILES      := flow/settings.tcl flow/scan.tcl
 PLACE_FILES     := flow/settings.tcl flow/place.tcl
 CTS_FILES       := flow/settings.tcl flow/cts.tcl
 ROUTE_FILES     := flow/settings.tcl flow/route.tcl
-ECO_FILES       := flow/settings.tcl flow/eco.tcl
+REPAIR_FILES    := flow/settings.tcl flow/repair.tcl
 # The final layout: the routed database after its repair
-FINAL_STAGE     := eco
+FINAL_STAGE     := repair
 
 # Stamp: $(1) stamp file, $(2) input files, $(3) settings text
 flow_stamp = mkdir -p $(dir $(1)) && \
              { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
              { cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
 
-.PHONY: synth floorplan scan place cts route eco image check-floorplan check-floorplan-case check-bumps check-bumps-case flow-force
+.PHONY: synth floorplan scan place cts route repair image check-floorplan check-floorplan-case check-floorplan-rows-case check-bumps check-bumps-case flow-force
 
 flow-force:
 
@@ -91,20 +91,20 @@ $(FLOW_DIR)/route.odb: $(FLOW_STAMPS)/route
 	    || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
 	@grep -h "^route:" $(FLOW_DIR)/route.log; sed "/^$$/q" $(FLOW_DIR)/reports/route_figures.rpt
 
-$(FLOW_STAMPS)/eco: $(FLOW_DIR)/route.odb flow-force
-	@$(call flow_stamp,$@,$(FLOW_DIR)/route.def $(ECO_FILES) $(SDC_FILES),$(LAYOUT))
+$(FLOW_STAMPS)/repair: $(FLOW_DIR)/route.odb flow-force
+	@$(call flow_stamp,$@,$(FLOW_DIR)/route.def $(REPAIR_FILES) $(SDC_FILES),$(LAYOUT))
 
-$(FLOW_DIR)/eco.odb: $(FLOW_STAMPS)/eco
-	$(FLOW_ENV) $(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
-	@grep -h "^eco:" $(FLOW_DIR)/eco.log; sed "/^$$/q" $(FLOW_DIR)/reports/eco_figures.rpt
+$(FLOW_DIR)/repair.odb: $(FLOW_STAMPS)/repair
+	$(FLOW_ENV) $(LAYOUT) flow/repair.tcl > $(FLOW_DIR)/repair.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/repair.log; exit 1; }
+	@grep -h "^repair:" $(FLOW_DIR)/repair.log; sed "/^$$/q" $(FLOW_DIR)/reports/repair_figures.rpt
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
-eco: $(FLOW_DIR)/eco.odb
+repair: $(FLOW_DIR)/repair.odb
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 	$(FLOW_ENV) FLOW_IMAGE_STAGE=place $(PICTURE) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
@@ -135,6 +135,14 @@ check-floorplan-case:
 	    checks/floorplan_check.tcl > $(FLOW_DIR)/floorplan_case.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(FLOW_DIR)/floorplan_case.log; \
 	    test $$status -ne 0 && grep -q "^FAIL pins .*tlb_req_valid on the right edge" $(FLOW_DIR)/floorplan_case.log
+
+# ... and a macro whose rows stop 15 um short of its pin edge
+check-floorplan-case: check-floorplan-rows-case
+check-floorplan-rows-case:
+	FLOORPLAN_DEF=tests/cases/floorplan_pin_rows.def FLOORPLAN_ONLY=rows $(LAYOUT_CHECK) \
+	    checks/floorplan_check.tcl > $(FLOW_DIR)/floorplan_rows_case.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(FLOW_DIR)/floorplan_rows_case.log; \
+	    test $$status -ne 0 && grep -q "^FAIL rows .*u_lookup_tag.u_ram: 2 pins without a row" $(FLOW_DIR)/floorplan_rows_case.log
 
 # ----------------------------------------------------------------------
 # GDS and hand-off views

@@ -117,15 +117,19 @@ foreach bank {0 1 2 3} {
             set x [expr {$core_lx + $offset}]
             set side $pin_side
         }
-        set orientation [macro_orientation $north $side]
         set stack 0
         foreach name $names {
             if {$north} {
-                set y [expr {$core_uy - ($stack + 1) * $height}]
+                set y [expr {$core_uy - ($stack + 1) * $height - $stack * $macro_stack_gap}]
             } else {
-                set y [expr {$core_ly + $stack * $height}]
+                set y [expr {$core_ly + $stack * ($height + $macro_stack_gap)}]
             }
-            put_macro $name $x $y $orientation
+            # The clock pin lies 0.17 um from the edge that faces the core
+            # edge in the usual orientation. The inner macro of a stack is
+            # flipped in y so that its clock pin faces the rows, not the
+            # other macro, whose blockage the router cannot pass.
+            set facing_north [expr {$stack == 0 ? $north : !$north}]
+            put_macro $name $x $y [macro_orientation $facing_north $side]
             incr stack
         }
     }
@@ -137,8 +141,8 @@ foreach bank {0 1 2 3} {
 
 # The intake pair above the invalidation-queue pair, centred in the band
 # between the north and south snoop-tag columns.
-set band_low  [expr {$core_ly + 2 * $tag_height}]
-set band_high [expr {$core_uy - 2 * $tag_height}]
+set band_low  [expr {$core_ly + 2 * $tag_height + $macro_stack_gap}]
+set band_high [expr {$core_uy - 2 * $tag_height - $macro_stack_gap}]
 set stack_height [expr {$intake_height + $queue_gap + $invq_height}]
 set invq_y   [expr {($band_low + $band_high - $stack_height) / 2.0}]
 set intake_y [expr {$invq_y + $invq_height + $queue_gap}]

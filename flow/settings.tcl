@@ -244,6 +244,12 @@ set site_width       0.054
 # macro, so a halo of 2 um would leave an 18 um channel without cells.
 set macro_halo          1.0
 set pin_channel_min     18.0
+
+# The snoop-tag macros stand two high. Their M4 blockages cover them whole,
+# and wide metal needs 0.072 um of spacing, while placing the inner macro
+# on its pins' track grid left 0.024 um between the two (4 router markers
+# in run R11). The gap is two tenths of a micron.
+set macro_stack_gap     0.2
 set queue_channel       18.0
 set queue_gap           6.0
 
@@ -307,10 +313,14 @@ set m8_pitch        9.6
 set m9_width        1.6
 set m9_pitch        9.6
 
-# Bumps on M9, one square array for each supply, the two arrays offset by
-# half the bump pitch in both directions and centred on the core. The M8
-# and M9 straps of each supply cross under every bump of that supply.
+# Bumps on M9, one square array for each supply with as many rows and
+# columns as the core holds, centred on it. VSS bumps stand half a pitch
+# east of the VDD bumps and 4.8 um north of them, each on a crossing of its
+# own supply's M8 and M9 straps. A bump's 16 um pad is fed at points every
+# 1.6 um along the M9 strap under it.
 set bump_pitch      48.0
+set bump_pad        16.0
+set bump_step       1.6
 set bump_layer      M9
 
 # ----------------------------------------------------------------------
@@ -350,13 +360,21 @@ set timing_corners {slow fast}
 set slow_corner    slow
 set fast_corner    fast
 
-# The tree aims 20 ps under the 60 ps limit, since leaf slews rise by
-# about that much once clock nets are routed.
 set cts_buffers       {BUFx12_ASAP7_75t_L}
 set cts_root_buffer   BUFx24_ASAP7_75t_L
-set cts_max_skew      30
-set cts_max_slew      40
 set clock_root_buffer BUFx12_ASAP7_75t_L
+
+# The tree aims 20 ps under the 60 ps limit, since leaf slews rise by
+# about that much once clock nets are routed.
+set cts_max_slew      40
+
+# Clock gates stand early in their subtrees, up to 230 ps ahead of the
+# registers that drive their enables, and those enable paths bound setup at
+# global route (run R11). The tree may spend up to 40 ps of skew where it
+# pays, within 50 ps in all.
+set cts_max_skew      50
+set cts_useful_skew   40
+
 
 # Macro clock offset at FF that the specification, section 8.4, asks for
 set macro_clock_offset 40
@@ -391,12 +409,17 @@ set route_end_iteration    64
 # Repair of the routed database
 # ----------------------------------------------------------------------
 
+# The stage whose database is the final layout
+set final_stage         repair
+
 # Ports that case analysis holds constant in every mode, whose nets
 # sign-off still judges for slew
-# The stage whose database is the final layout
-set final_stage           eco
-set eco_test_ports        {scan_en test_mode}
-set eco_limit_rounds      2
+set repair_test_ports   {scan_en test_mode}
+set repair_limit_rounds 2
+
+# Data nets are repaired 25% under the 100 ps limit, to B0's 75 ps, so that
+# B0's change needs few edits (specification, section 8.5)
+set repair_slew_margin  25
 
 # ----------------------------------------------------------------------
 # Floorplan check

@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/pwc_top.v"
-def   = "build/flow/eco.def"
+def   = "build/flow/repair.def"
 gds   = "build/flow/pwc.gds"
 
 # ----------------------------------------------------------------------
@@ -154,16 +154,18 @@ output_ns = [0.0, 0.333]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4
 
-# Clocks, resets and test mode: driver and load only
+# Clocks: the chip's clock tree, at least as strong as a BUFx8
 [[timing.port]]
 name      = "clk"
-driver    = "BUFx2_ASAP7_75t_L"
+driver    = "BUFx8_ASAP7_75t_L"
 load_ff   = 4
 
 [[timing.port]]
 name      = "ring_clk"
-driver    = "BUFx2_ASAP7_75t_L"
+driver    = "BUFx8_ASAP7_75t_L"
 load_ff   = 4
+
+# Resets and test mode: driver and load only
 
 [[timing.port]]
 name      = "test_mode"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl: repair of the routed database on extracted wires
+# repair.tcl: repair of the routed database on extracted wires
 # ----------------------------------------------------------------------
 
 # Two repairs of the routed layout, each routed and extracted again:
@@ -32,8 +32,8 @@ proc read_constraints {} {
 # The test ports switch between modes, so their nets are given their
 # slews; they start no timed path in this session.
 proc free_test_ports {} {
-    global eco_test_ports
-    foreach port $eco_test_ports {
+    global repair_test_ports
+    foreach port $repair_test_ports {
         unset_case_analysis [get_ports $port]
         set_false_path -from [get_ports $port]
     }
@@ -64,8 +64,8 @@ proc clock_slew_pins {limit} {
 
 read_constraints
 extract
-report_stage_figures eco_first $start
-puts [format "eco: before repair, %d slew violations with the test ports free" [test_port_slew_count]]
+report_stage_figures repair_first $start
+puts [format "repair: before repair, %d slew violations with the test ports free" [test_port_slew_count]]
 
 remove_fillers
 
@@ -76,11 +76,11 @@ remove_fillers
 # Setup repair is held off here (a margin far below zero) since the test
 # ports are free; round 2 repairs setup under the real constraints.
 free_test_ports
-repair_routed_timing -extract_args [list -ext_model_file $rules] -skip_hold -rounds $eco_limit_rounds \
-    -setup_margin -1000 -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+repair_routed_timing -extract_args [list -ext_model_file $rules] -skip_hold -rounds $repair_limit_rounds \
+    -setup_margin -1000 -design_args [list -slew_margin $repair_slew_margin -cap_margin $cap_margin]
 read_constraints
 extract
-puts [format "eco: round 1, %d slew violations with the test ports free" [test_port_slew_count]]
+puts [format "repair: round 1, %d slew violations with the test ports free" [test_port_slew_count]]
 
 # ----------------------------------------------------------------------
 # Round 2: setup, hold and limits in functional mode
@@ -88,7 +88,7 @@ puts [format "eco: round 1, %d slew violations with the test ports free" [test_p
 
 unset_dont_use $hold_cells
 repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
-    -design_args [list -case_ports -slew_margin $slew_margin -cap_margin $cap_margin]
+    -design_args [list -case_ports -slew_margin $repair_slew_margin -cap_margin $cap_margin]
 set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------
@@ -99,27 +99,27 @@ filler_placement $filler_cells
 check_placement
 
 # A clean check writes no report, so an old one must not survive
-set drc_report [file join $report_dir eco_drc.rpt]
+set drc_report [file join $report_dir repair_drc.rpt]
 file delete -force $drc_report
 detailed_route -droute_end_iter $route_end_iteration -verbose 0 -output_drc $drc_report
 if {![file exists $drc_report]} { close [open $drc_report w] }
 set channel [open $drc_report]
 set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-puts "eco: router DRC violations $drc_count"
+puts "repair: router DRC violations $drc_count"
 
-save_stage eco
+save_stage repair
 
 read_constraints
 extract
-report_stage_figures eco $start
-puts [format "eco: after repair, %d slew violations with the test ports free" [test_port_slew_count]]
+report_stage_figures repair $start
+puts [format "repair: after repair, %d slew violations with the test ports free" [test_port_slew_count]]
 set pins [clock_slew_pins 60]
-puts [format "eco: after repair, %d clock pins over 60 ps" [llength $pins]]
+puts [format "repair: after repair, %d clock pins over 60 ps" [llength $pins]]
 report_checks -path_delay max -scenes $slow_corner -group_path_count $report_paths -format end \
-    > [file join $report_dir eco_endpoints.rpt]
+    > [file join $report_dir repair_endpoints.rpt]
 report_checks -path_delay max -scenes $slow_corner -group_path_count $report_paths -fields {fanout cap slew} \
-    > [file join $report_dir eco_paths.rpt]
+    > [file join $report_dir repair_paths.rpt]
 report_checks -path_delay min -scenes $fast_corner -group_path_count $report_paths -fields {fanout cap slew} \
-    > [file join $report_dir eco_hold_paths.rpt]
-report_design_area > [file join $report_dir eco_area.rpt]
+    > [file join $report_dir repair_hold_paths.rpt]
+report_design_area > [file join $report_dir repair_area.rpt]
