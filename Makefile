@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: all bench mutants coverage model early ci clean signoff
+.PHONY: all bench mutants coverage model formal formal-case early ci clean signoff
 
 all: place
 
@@ -30,6 +30,20 @@ coverage:
 # Protocol models run outside CI
 model:
 	protocol/run_models.sh build/model
+
+# Proofs behind the mutant record
+FORMAL_DIR ?= build/formal
+
+formal:
+	mkdir -p $(FORMAL_DIR)
+	cd formal && sby -f --prefix $(abspath $(FORMAL_DIR))/bank bank_snoop_install.sby
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/ring ring_flush.sby
+	cd formal && sby -f -d $(abspath $(FORMAL_DIR))/arbiter arbiter_grant.sby
+
+# Passes only when the proof refuses a false property
+formal-case:
+	mkdir -p $(FORMAL_DIR)
+	cd tests/cases && sby -f -d $(abspath $(FORMAL_DIR))/ring_false ring_flush_false.sby; test $$? -eq 2
 
 # ----------------------------------------------------------------------
 # Constraints on the placed layout
