@@ -8,6 +8,7 @@ JOBS    ?= 6
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include checks/checks.mk
 
 .PHONY: all bench mutants coverage model formal formal-case early ci clean signoff
@@ -67,7 +68,7 @@ ci:
 	checks/ci_steps.sh
 
 clean:
-	rm -rf build/flow build/signoff build/model
+	rm -rf build/flow build/signoff build/model build/handoff
 
 # ----------------------------------------------------------------------
 # Layout gate: legal macros and connected supplies

@@ -153,11 +153,6 @@ check-floorplan-rows-case:
 # The GDS merge runs in a Python that has KLayout's module
 PYTHON_EXE    ?= python3
 GDS_MERGE      = taskset -c $(FLOW_CPUS) $(PYTHON_EXE)
-VIEW_DIR      ?= build/views
-VIEW_CORNERS  := ss tt ff
-VIEW_ROLE_ss  := slow
-VIEW_ROLE_tt  := typical
-VIEW_ROLE_ff  := fast
 
 $(FLOW_DIR)/pwc.gds: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/gds.py
 	$(GDS_MERGE) flow/gds.py $(FLOW_DIR)/$(FINAL_STAGE).def $@ > $(FLOW_DIR)/gds.log 2>&1 \
@@ -166,24 +161,8 @@ $(FLOW_DIR)/pwc.gds: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/gds.py
 
 gds: $(FLOW_DIR)/pwc.gds
 
-$(VIEW_DIR)/pwc_top.lef: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/views.tcl
-	@mkdir -p $(VIEW_DIR)
-	$(FLOW_ENV) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_KIND=layout $(LAYOUT) flow/views.tcl \
-	    > $(VIEW_DIR)/layout.log 2>&1 || { tail -20 $(VIEW_DIR)/layout.log; exit 1; }
-
-# One session for each corner
-$(VIEW_DIR)/pwc_top_%.lib: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/views.tcl
-	@mkdir -p $(VIEW_DIR)
-	$(FLOW_ENV) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_KIND=timing VIEW_CORNER=$(VIEW_ROLE_$*) \
-	    $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/timing_$*.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/timing_$*.log; exit 1; }
-
-$(VIEW_DIR)/pwc_top.gds: $(FLOW_DIR)/pwc.gds
-	@mkdir -p $(VIEW_DIR)
-	cp $< $@
-
-views: $(VIEW_DIR)/pwc_top.lef $(VIEW_DIR)/pwc_top.gds $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pwc_top_$(corner).lib)
-	@ls -l $(VIEW_DIR)/pwc_top*
+# The views of the flow's own layout are those of revision A0 (flow/handoff.mk)
+views: handoff-a0
 
 # ----------------------------------------------------------------------
 # Bump positions
