@@ -4,19 +4,42 @@
 # ----------------------------------------------------------------------
 
 # Run as: tools/eqcheck.sh DATABASE|NETLIST STAGES_DIR
+#     or: tools/eqcheck.sh --netlists GOLDEN REVISED (each a database or netlist)
 # eqcheck refuses paths through links and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below.
+# EQ_WORK names that folder (default build/eq).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-database=$(readlink -f "$1")
-stages=$(readlink -f "$2")
-work=$(readlink -f "$root/build")/eq
+if [ "$1" = "--netlists" ]; then
+  mode=netlists
+  golden=$(readlink -f "$2")
+  database=$(readlink -f "$3")
+else
+  mode=rtl
+  database=$(readlink -f "$1")
+  stages=$(readlink -f "$2")
+fi
+work=${EQ_WORK:-$root/build/eq}
 lib_dir=$PLATFORM_DIR/lib/NLDM
 threads=${EQ_THREADS:-8}
 
 rm -rf "$work"
 mkdir -p "$work/in"
+work=$(readlink -f "$work")
+
+# Netlist of a database (laypnr writes it) or a copy of a netlist
+write_netlist() {
+  if [[ $1 == *.v ]]; then
+    cp "$1" "$2"
+  else
+    cat > "$work/write_netlist.tcl" <<EOF
+read_db $1
+write_verilog $2
+EOF
+    laypnr -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
+  fi
+}
 
 # Libraries: every flavour at SS, the sequential cells, the macros
 libs=()
@@ -34,7 +57,40 @@ for macro in fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46
   libs+=("in/$macro.lib")
 done
 
+# Layout-only cells carry no logic
+cells_without_logic=""
+for flavour in L R SL; do
+  for cell in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10; do
+    cells_without_logic="$cells_without_logic ${cell}_ASAP7_75t_$flavour"
+  done
+done
+lib_list=$(printf "'%s', " "${libs[@]}")
+
+# Netlist against netlist: scan ports and scan_en stay free, so that the
+# scan paths and their order are compared too
+if [ $mode = netlists ]; then
+  write_netlist "$golden" "$work/in/golden.v"
+  write_netlist "$database" "$work/in/revised.v"
+  cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/golden.v']
+  - ['in/revised.v']
+verilog_design1_top: 'pwc_top'
+verilog_design2_top: 'pwc_top'
+liberty_files: [${lib_list%, }]
+mode: replace
+coarse_cells: true
+clock: [clk, ring_clk]
+control_rule: off
+ignored_cells: [$(echo $cells_without_logic | sed 's/ /, /g')]
+threads: $threads
+budget_wall_s: 1500
+report_json: report.json
+EOF
+fi
+
 # Reference from the RTL, without the scan outputs
+if [ $mode = rtl ]; then
 sources=("$root/rtl/pwc_pkg.sv")
 for file in "$root"/rtl/*.sv; do
   [ "$file" = "$root/rtl/pwc_pkg.sv" ] || sources+=("$file")
@@ -48,15 +104,7 @@ gatesyn ref --top pwc_top "${lib_args[@]}" --remove-port scan_out \
   > "$work/ref.log" 2>&1
 
 # Netlist from the database (or as given), the scan outputs made inner wires
-if [[ $database == *.v ]]; then
-  cp "$database" "$work/netlist_full.v"
-else
-  cat > "$work/write_netlist.tcl" <<EOF
-read_db $database
-write_verilog $work/netlist_full.v
-EOF
-  laypnr -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
-fi
+write_netlist "$database" "$work/netlist_full.v"
 python3 - "$work/netlist_full.v" "$work/in/net.v" <<'EOF'
 import re
 import sys
@@ -70,15 +118,6 @@ open(sys.argv[2], "w").write(head + ");" + body)
 EOF
 rm -f "$work/netlist_full.v"
 
-# Layout-only cells carry no logic
-cells_without_logic=""
-for flavour in L R SL; do
-  for cell in TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx2b DECAPx4 DECAPx6 DECAPx10; do
-    cells_without_logic="$cells_without_logic ${cell}_ASAP7_75t_$flavour"
-  done
-done
-
-lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -98,6 +137,7 @@ threads: $threads
 budget_wall_s: 1500
 report_json: report.json
 EOF
+fi
 
 cd "$work"
 set +e

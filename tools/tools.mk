@@ -19,5 +19,7 @@ LAYOUT        = taskset -c $(FLOW_CPUS) laypnr -exit
 PICTURE       = QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_init -exit
 LAYOUT_CHECK  = taskset -c $(FLOW_CPUS) openroad -no_init -exit
 
-# Equivalence: eqcheck of the placed netlist against the RTL
-EQUIVALENCE   = taskset -c $(FLOW_CPUS) tools/eqcheck.sh
+# Equivalence: eqcheck of the placed netlist against the RTL, and of one
+# netlist or database against another
+EQUIVALENCE          = EQ_THREADS=$(FLOW_THREADS) taskset -c $(FLOW_CPUS) tools/eqcheck.sh
+EQUIVALENCE_NETLISTS = EQ_THREADS=$(FLOW_THREADS) taskset -c $(FLOW_CPUS) tools/eqcheck.sh --netlists
