@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: all bench mutants coverage model formal formal-case early ci clean signoff
 

@@ -1,0 +1,387 @@
+# ----------------------------------------------------------------------
+# b0_eco.tcl: B0 hold and transition ECO on A0's routed database
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set start [clock seconds]
+
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+set eco_start     $::env(B0_START)
+set build_dir     $::env(FLOW_BUILD_DIR)
+set thread_count  $::env(B0_THREADS)
+set eco_sdc       [file join $flow_root eco b0.sdc]
+set eco_name      b0
+set report_dir    [file join $build_dir reports]
+set rules         [file join $platform_dir rcx_patterns.rules]
+
+# Hold is padded 2 ps past B0's uncertainty, because the nets are routed
+# again after the repair and their extracted values move by a few percent.
+# Only endpoints that miss get hold cells: padding every narrow endpoint
+# took 12,000 cells. Slew is repaired to the limit itself, since each
+# buffer that a margin adds costs setup, and the second round repairs what
+# routing moved over it.
+set eco_hold_margin      2
+set eco_slew_margin      0
+set eco_cap_margin       0
+
+# The legalizer bounds each axis, so 3 um keeps most moves under the
+# 5 um of the specification; cells that still move further go back
+set eco_axis_move_um     3
+set eco_max_move_um      5
+
+# Each round is repaired, routed and extracted again; then rounds of
+# repair on the routed layout
+set eco_rounds           2
+set eco_routed_rounds    8
+
+# No new SLVT cell, so that the share can only fall
+set eco_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
+
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------
+# A0 database under B0 constraints
+# ----------------------------------------------------------------------
+
+set_thread_count $thread_count
+load_libraries $timing_corners
+read_db $eco_start
+source [file join $platform_dir setRC.tcl]
+set_dont_use $eco_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc read_constraints {} {
+    global sdc_file eco_sdc
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    read_sdc $eco_sdc
+    set_propagated_clock [all_clocks]
+}
+
+# The test ports switch between modes: with their case analysis lifted,
+# the scan and bypass paths of shift and capture are timed for hold beside
+# the functional ones, and their nets get their slews.
+proc free_test_ports {} {
+    global repair_test_ports
+    foreach port $repair_test_ports {
+        unset_case_analysis [get_ports $port]
+        set_false_path -from [get_ports $port]
+    }
+}
+
+proc extract {} {
+    global rules
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+proc slew_violations {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    regexp -all {VIOLATED} $text
+}
+
+proc hold_violations {} {
+    llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                 -unique_paths_to_endpoint -slack_max -0.0001]
+}
+
+# One line of the figures report
+proc note {channel name value} {
+    global eco_name
+    puts $channel [format "%-22s %s" $name $value]
+    puts [format "figures: %s %-22s %s" $eco_name $name $value]
+}
+
+read_constraints
+extract
+set before [report_stage_figures ${eco_name}_first $start]
+set before_slew [slew_violations]
+set before_hold [hold_violations]
+free_test_ports
+set before_slew_free [slew_violations]
+set before_hold_free [hold_violations]
+read_constraints
+puts "b0 eco: before, $before_hold hold endpoints and $before_slew slew pins failing in functional mode"
+puts "b0 eco: before, $before_hold_free hold endpoints and $before_slew_free slew pins failing with the test ports free"
+
+# ----------------------------------------------------------------------
+# A0 placement and frozen objects
+# ----------------------------------------------------------------------
+
+# Placement of every cell before the ECO, for the locks and the counts
+set a0_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict set a0_cells [$inst getName] [list [$master getName] [$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus] [$master getType]]
+}
+
+# Clock tree: every net of the clock network and every cell on it, sinks
+# included, stays as it is. Macros and pins are fixed in the database.
+set clock_nets 0
+set clock_cells [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch 1
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $clock_cells [$inst getName]]} {
+            dict set clock_cells [$inst getName] 1
+            $inst setDoNotTouch 1
+        }
+    }
+}
+if {$clock_nets == 0} {
+    puts "b0 eco: error, no clock net found in $eco_start"
+    exit 1
+}
+puts "b0 eco: clock tree frozen, $clock_nets nets and [dict size $clock_cells] cells"
+
+# Nets of the ports keep their cells. The ports' own slew comes from the
+# driver outside, which a buffer cannot change, and repair chained up to
+# six buffers behind axi_rdata pins, which cost 140 ps of setup.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    incr port_nets
+}
+puts "b0 eco: $port_nets port nets kept"
+
+# ----------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------
+
+# Master, place and orientation of every cell
+proc placement_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc repair_hold {} {
+    global hold_cells eco_hold_margin eco_dont_use
+    unset_dont_use $hold_cells
+    set_dont_use {*_ASAP7_75t_SL}
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+    set_dont_use $eco_dont_use
+}
+
+# Only new and changed cells may move: every other cell is locked around
+# the legalizer. An A0 cell that still moved too far gets its A0 master
+# and place back, and the new cells give way to it.
+proc legalize {round_cells} {
+    global a0_cells eco_axis_move_um eco_max_move_um dbu
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $round_cells $name]} continue
+        if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $round_cells $name]} continue
+        if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement -max_displacement [list $eco_axis_move_um $eco_axis_move_um]
+
+    set restored {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $a0_cells $name] || [$inst getPlacementStatus] eq "LOCKED"} continue
+        lassign [dict get $a0_cells $name] master location orient
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        if {hypot($x1 - $x0, $y1 - $y0) / double($dbu) <= $eco_max_move_um} continue
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x0 $y0
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        lappend restored $name
+    }
+    if {[llength $restored]} {
+        puts "b0 eco: [llength $restored] cells moved over $eco_max_move_um um, back to A0: [lrange $restored 0 4]"
+        detailed_placement
+    }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+}
+
+# Nets on a new, resized or moved cell lose their wires and are routed again
+proc reroute {round_cells round} {
+    global report_dir eco_name route_end_iteration
+    set block [ord::get_db_block]
+    set changed_nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $round_cells $name] &&
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] eq [dict get $round_cells $name]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set changed_nets [$net getName] $net
+        }
+    }
+    foreach net [dict values $changed_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "b0 eco: round $round, [dict size $changed_nets] nets to route again"
+    global_route -end_incremental
+
+    set drc_report [file join $report_dir ${eco_name}_drc.rpt]
+    file delete -force $drc_report
+    detailed_route -droute_end_iter $route_end_iteration -verbose 0 -output_drc $drc_report
+    if {![file exists $drc_report]} { close [open $drc_report w] }
+    set channel [open $drc_report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts "b0 eco: round $round, router DRC violations $count"
+    return $count
+}
+
+# Each round repairs on the last extraction: limits and hold with the test
+# ports free, then limits, hold and setup in functional mode. Setup is
+# repaired only below A0's own reading of the routed layout, so that the
+# ECO gives back what its cells took, with no rebuilt logic and no change
+# to the clock tree. SLVT stays barred, so a threshold swap goes to LVT.
+set setup_floor [expr {min(0.0, [dict get $before setup_wns_ss])}]
+remove_fillers
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {$round > 1} {
+        read_constraints
+        extract
+    }
+    set round_cells [placement_snapshot]
+    global_route -start_incremental
+
+    free_test_ports
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_hold
+    read_constraints
+
+    repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_hold
+    if {[corner_slack max $slow_corner] < $setup_floor} {
+        repair_timing -setup -setup_margin $setup_floor -skip_last_gasp -skip_remap
+    }
+
+    legalize $round_cells
+    set drc_count [reroute $round_cells $round]
+}
+
+# ----------------------------------------------------------------------
+# Setup on the routed layout
+# ----------------------------------------------------------------------
+
+# The slew repair's buffers came out of routing with longer wires than
+# estimated and left setup at -40 ps (runs/b0_eco.rst). The last rounds
+# repair setup and hold on extracted wires, routing after each, and keep
+# every round that gains at all. With limits repaired in them too, every
+# round lost setup and was undone; with only large gains kept, the rounds
+# stopped at -10.9 ps.
+read_constraints
+repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds $eco_routed_rounds \
+    -hold_margin $eco_hold_margin -skip_design -all_gains
+set drc_report [file join $report_dir ${eco_name}_drc.rpt]
+file delete -force $drc_report
+detailed_route -droute_end_iter $route_end_iteration -verbose 0 -output_drc $drc_report
+if {![file exists $drc_report]} { close [open $drc_report w] }
+set channel [open $drc_report]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "b0 eco: routed repair, router DRC violations $drc_count"
+
+# ----------------------------------------------------------------------
+# Fill and save
+# ----------------------------------------------------------------------
+
+filler_placement $filler_cells
+check_placement
+global_connect
+write_db      [file join $build_dir $eco_name.odb]
+write_def     [file join $build_dir $eco_name.def]
+write_verilog [file join $build_dir $eco_name.v]
+
+# ----------------------------------------------------------------------
+# Figures after the ECO
+# ----------------------------------------------------------------------
+
+read_constraints
+extract
+set after [report_stage_figures $eco_name $start]
+set after_slew [slew_violations]
+set after_hold [hold_violations]
+free_test_ports
+set after_slew_free [slew_violations]
+set after_hold_free [hold_violations]
+read_constraints
+
+# Disturbance against A0's cells that fill does not recreate
+set base 0
+set added 0
+set resized 0
+set moved 0
+set largest 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    if {![dict exists $a0_cells $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $a0_cells $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} { incr resized }
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {$x0 != $x1 || $y0 != $y1 || [$inst getOrient] ne $orient} {
+        incr moved
+        set distance [expr {hypot($x1 - $x0, $y1 - $y0) / double($dbu)}]
+        if {$distance > $largest} { set largest $distance }
+    }
+}
+dict for {name entry} $a0_cells {
+    if {[lindex $entry 4] ne "CORE_SPACER"} { incr base }
+}
+
+set channel [open [file join $report_dir ${eco_name}_eco.rpt] w]
+puts $channel [format "%-22s %12s %12s" figure A0 B0]
+foreach {name key} {
+    setup_wns_ss     setup_wns_ss
+    setup_tns        setup_tns
+    hold_wns_ss      hold_wns_ss
+    hold_wns_ff      hold_wns_ff
+    hold_tns         hold_tns
+    instances        instances
+    cell_area_um2    cell_area_um2
+} {
+    puts $channel [format "%-22s %12s %12s" $name [dict get $before $key] [dict get $after $key]]
+}
+puts $channel [format "%-22s %12s %12s" hold_endpoints $before_hold $after_hold]
+puts $channel [format "%-22s %12s %12s" slew_pins $before_slew $after_slew]
+puts $channel [format "%-22s %12s %12s" hold_endpoints_free $before_hold_free $after_hold_free]
+puts $channel [format "%-22s %12s %12s" slew_pins_free $before_slew_free $after_slew_free]
+puts $channel ""
+note $channel base_cells    $base
+note $channel cells_added   $added
+note $channel cells_resized $resized
+note $channel cells_moved   $moved
+note $channel largest_move_um [format %.3f $largest]
+note $channel disturbed_pct [format %.2f [expr {100.0 * ($added + $resized + $moved) / $base}]]
+note $channel router_drc    $drc_count
+close $channel
+
+puts "b0 eco: after, $after_hold hold endpoints and $after_slew slew pins failing in functional mode"
+puts "b0 eco: after, $after_hold_free hold endpoints and $after_slew_free slew pins failing with the test ports free"
+puts "b0 eco: $added added, $resized resized, $moved moved of $base cells, largest move [format %.3f $largest] um"
