@@ -56,6 +56,12 @@ step gds make gds
 step reserved_m7 make own-reserved
 step hold_area make own-hold-area
 step own_cases make own-checks-cases
+step handoff_report_case make handoff-report-case
+step eco_disturbance_case make own-eco-disturbance-case
+
+# Proofs behind the mutant record
+step formal make formal
+step formal_case make formal-case
 
 echo
 for name in "${failures[@]}"; do

@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# signoff.sh: build to GDS, sign off and run the own checks
+# signoff.sh: build A0 and B0, sign both off, run the own checks
 # ----------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=${SIGNOFF_OUT:-build/signoff/pwc}
 jobs=${SIGNOFF_JOBS:-3}
 # SIGNOFF_RECORD=1 writes this run's figures to runs/signoff.csv; without
 # it the run compares its figures with that file.
@@ -24,15 +23,16 @@ status=0
 
 record() {
   local name=$1 result=$2 seconds=$3
-  results+=("$(printf '%-12s %-5s %5d s' "$name" "$result" "$seconds")")
+  results+=("$(printf '%-14s %-5s %5d s' "$name" "$result" "$seconds")")
   if [ "$result" != PASS ] && [ "$result" != OPEN ]; then
     status=1
   fi
 }
 
-# Layout to GDS and the hand-off views
+# A0 to GDS, the B0 ECO on A0's routed database, and both revisions'
+# hand-off views
 start=$SECONDS
-if make repair gds views > "$log_dir/build.log" 2>&1; then
+if make repair gds b0 handoff > "$log_dir/build.log" 2>&1; then
   record build PASS $((SECONDS - start))
 else
   tail -n 20 "$log_dir/build.log"
@@ -41,23 +41,42 @@ else
   exit 1
 fi
 
-# The project's own checks on the final layout, beside the sign-off command
+# B0 against A0 and the RTL, and its disturbance of A0. These run on the
+# flow's own cores: with other cores make would see other commands and
+# rebuild the stages that they depend on.
+start=$SECONDS
+if make b0-equivalence own-eco-disturbance > "$log_dir/b0_checks.log" 2>&1; then
+  record b0-checks PASS $((SECONDS - start))
+else
+  record b0-checks FAIL $((SECONDS - start))
+fi
+grep -E "^(PASS|FAIL)|eco_disturbance|equivalence" "$log_dir/b0_checks.log" | head -20
+
+# The project's own checks of A0's layout, beside the sign-off command;
+# they read the final DEF and depend on no stage of the flow
 own_start=$SECONDS
 make own-checks FLOW_CPUS="$own_cpus" FLOW_THREADS="$own_threads" \
   > "$log_dir/own_checks.log" 2>&1 &
 own_pid=$!
 
-# The sign-off command, whole
-start=$SECONDS
-signoff run signoff/pwc.toml -j "$jobs" "${record_flag[@]}" --out "$out" > "$log_dir/signoff.log" 2>&1
-verdict=$(grep -o "SIGNOFF [A-Z]*" "$log_dir/signoff.log" | tail -n 1)
-grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) " "$log_dir/signoff.log"
-echo "$verdict"
-case "$verdict" in
-  "SIGNOFF PASS") record signoff PASS $((SECONDS - start)) ;;
-  "SIGNOFF OPEN") record signoff OPEN $((SECONDS - start)) ;;
-  *)              record signoff FAIL $((SECONDS - start)) ;;
-esac
+# The sign-off command, whole, on one revision at a time
+signoff_revision() {
+  local name=$1 config=$2
+  local out=build/signoff/$name log=$log_dir/signoff_$name.log
+  local start=$SECONDS verdict
+  signoff run "$config" -j "$jobs" "${record_flag[@]}" --out "$out" > "$log" 2>&1
+  verdict=$(grep -o "SIGNOFF [A-Z]*" "$log" | tail -n 1)
+  echo "== $name"
+  grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) " "$log"
+  echo "$verdict"
+  case "$verdict" in
+    "SIGNOFF PASS") record "signoff $name" PASS $((SECONDS - start)) ;;
+    "SIGNOFF OPEN") record "signoff $name" OPEN $((SECONDS - start)) ;;
+    *)              record "signoff $name" FAIL $((SECONDS - start)) ;;
+  esac
+}
+signoff_revision pwc signoff/pwc.toml
+signoff_revision pwc_b0 signoff/pwc_b0.toml
 
 if wait "$own_pid"; then
   record own-checks PASS $((SECONDS - own_start))

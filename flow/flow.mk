@@ -29,7 +29,7 @@ flow_stamp = mkdir -p $(dir $(1)) && \
              { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new && \
              { cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
 
-.PHONY: synth floorplan scan place cts route repair image check-floorplan check-floorplan-case check-floorplan-rows-case check-bumps check-bumps-case flow-force
+.PHONY: synth floorplan scan place cts route repair image picture check-floorplan check-floorplan-case check-floorplan-rows-case check-bumps check-bumps-case flow-force
 
 flow-force:
 
@@ -115,6 +115,15 @@ $(FLOW_DIR)/$(FINAL_STAGE).png: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/image.tcl
 	    || { tail -20 $(FLOW_DIR)/image_route.log; exit 1; }
 
 image: $(FLOW_DIR)/place.png $(FLOW_DIR)/$(FINAL_STAGE).png
+
+# The README's picture: macros by role, cells by unit, drawn from the DEF
+PICTURE_LEFS = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+
+$(FLOW_DIR)/$(FINAL_STAGE)_units.png: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/picture.py
+	python3 flow/picture.py $(FLOW_DIR)/$(FINAL_STAGE).def $@ $(PICTURE_LEFS)
+
+picture: $(FLOW_DIR)/$(FINAL_STAGE)_units.png
+	cp $< doc/images/pwc_layout.png
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets
