@@ -132,7 +132,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![dict exists $clock_cells [$inst getName]]} {
-            dict set clock_cells [$inst getName] 1
+            dict set clock_cells [$inst getName] [$inst getPlacementStatus]
             $inst setDoNotTouch 1
         }
     }
@@ -142,6 +142,20 @@ if {$clock_nets == 0} {
     exit 1
 }
 puts "b0 eco: clock tree frozen, $clock_nets nets and [dict size $clock_cells] cells"
+
+# Don't-touch keeps their masters and nets, but the legalizer of the routed
+# repair still moved a tree buffer by two sites (run R13), so the cells of
+# the tree are firm until the ECO ends
+proc hold_clock_cells {hold} {
+    global clock_cells
+    set block [ord::get_db_block]
+    dict for {name status} $clock_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || $status in {FIRM FIXED COVER}} continue
+        $inst setPlacementStatus [expr {$hold ? "FIRM" : $status}]
+    }
+}
+hold_clock_cells 1
 
 # Nets of the ports keep their cells. The ports' own slew comes from the
 # driver outside, which a buffer cannot change, and repair chained up to
@@ -309,6 +323,7 @@ puts "b0 eco: routed repair, router DRC violations $drc_count"
 
 filler_placement $filler_cells
 check_placement
+hold_clock_cells 0
 global_connect
 write_db      [file join $build_dir $eco_name.odb]
 write_def     [file join $build_dir $eco_name.def]
