@@ -135,13 +135,16 @@ passed. Table 1 lists the findings.
        derived (section 8.4).
      - Hold-buffer area script after the A0 clock tree and hold repair at
        10 ps, with the FF paths into macro pins and the offset reported at
-       each corner. Open. With 1 um halos the pin channels now hold rows, and a
+       each corner. With 1 um halos the pin channels hold rows, and a
        branch of the macros' own, led by an offset derived at FF (25.9 ps),
        clocked them 28 to 49 ps ahead of the registers at FF, but left setup
-       at -102 ps at SS on global routes (R06). The first full pass (R07)
-       uses the builder's single tree: the macros are clocked 12 ps late to
-       10 ps early at FF, and the hold-area check counts 18,496 hold cells of
-       1,171.6 um2, 5.26% of the cell area.
+       at -102 ps at SS on global routes (R06). A0 therefore uses the
+       builder's single tree: in R12 the macros are clocked 11 ps late to
+       15 ps early at FF. The covering run is B0's hold repair at 10 ps on
+       that layout (R13): hold cells stay at 5.00% of the cell area (18,232
+       cells, 1,116.8 um2), under the cap of 7%, so the offset is not
+       built: it would cost about 80 ps of setup (R06) to save cells that
+       the budget does not need. Closed.
    * - R11
      - A0 closed at zero margin leaves about a third of its repaired hold
        endpoints under 5 ps and every net between 75 and 100 ps failing at
@@ -152,8 +155,10 @@ passed. Table 1 lists the findings.
      - B0 pre-ECO timing, failing instances at or below about 1%. The ECO's
        disturbed-instance count at or below 5%. make own-checks times the
        routed A0 layout under B0's hold uncertainty and slew limit (own-b0):
-       on R07, 648 instances fail (2 on hold endpoints, 646 slew drivers)
-       against 1,762 at 1%. The ECO itself is open.
+       on R12, 341 instances fail (one hold endpoint at FF by 0.37 ps, 340
+       drivers of nets over 75 ps) against 1,747 at 1%. The ECO on R12 (R13) added, resized or moved
+       0.71% of A0's 174,705 instances (1,233 cells), none by more than
+       3.24 um (make own-eco-disturbance).
    * - R12
      - M6 and M8 both run horizontally, so the grid reaches M5 and M6 only
        through M7. Via stacks under the reserved stripes put metal on reserved
@@ -166,9 +171,11 @@ passed. Table 1 lists the findings.
      - Reserved-M7 script on the routed DEF, check_power_grid, and static IR
        drop at SS at or below 18.9 mV. On the routed layout of R07 the
        reserved-M7 script finds no shape on a stripe and the grid check
-       passes. Static drop with the bumps as sources is 69.0 mV (VDD) and
-       63.8 mV (VSS) at the queue macros on the west edge, and at most
-       about 17 mV elsewhere. Open.
+       passes, as on R12. Static drop with the bumps of the specification's
+       section 7.5 as sources is 51.9 mV (VDD) and 62.4 mV (VSS) at the
+       queue macros on the west edge in R12, and at most 8.0 mV at the cells
+       elsewhere. The cause lies below M7 over the queue macros, not in the
+       column scheme of this finding (specification, section 9.3). Open.
    * - S1
      - A line was evicted and then written by the host. The snoop missed and
        was answered while the eviction's invalidation still waited in the

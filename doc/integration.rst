@@ -132,8 +132,9 @@ given in the interface specification, section 8. The resets may be asserted
 and released in any order.
 
 The block is closed against the port budgets of Table 3, with a BUFx2
-driving each input and 4 fF on each output. The budgets count from the mean
-clock arrival at the block's registers. The Liberty views include the block's
+driving each input other than the clocks, a BUFx8 driving ``clk`` and
+``ring_clk``, and 4 fF on each output. The budgets count from the mean clock
+arrival at the block's registers. The Liberty views include the block's
 clock insertion delay, so the chip balances its clock tree to the block's
 ``clk`` pin with them.
 
@@ -183,32 +184,48 @@ The pins lie on three edges as Table 4 gives.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power grid. A third
 of its M7 tracks is kept free for top-level nets that cross the block from
-north to south. The free tracks form vertical stripes on a 9.6 um pitch,
-starting at the west edge of the core: tracks 0 to 49 of every 150-track
-column, 3.2 um wide. No shape of the block, supply included, lies on them.
-No other layer is free for top-level routing over the block.
+north to south. The free tracks form vertical stripes on an 11.52 um pitch,
+starting at the west edge of the core: tracks 0 to 59 of every 180-track
+column, 3.84 um wide. No shape of the block, supply included, lies on them,
+and the LEF abstract leaves M7 open there. No other layer is free for
+top-level routing over the block. The stripes as built are given for each
+revision in sections 9 and 10.
 
 7.3 Power
 ---------
 
 The block's grid ends in a mesh of 1.6 um straps, horizontal on M8 and
 vertical on M9, with the straps of each supply every 9.6 um. The chip feeds
-VDD and VSS from bumps on M9 at a 48 um pitch for each supply, with the two
-arrays offset by 24 um in both directions. The bump rows and columns of both
-supplies alternate every 24 um, centred on the core. The block's static drop
-of at most 3% of 0.63 V on each rail is signed off with bumps at those
-positions as its only sources, so the chip's bump map must place a bump of
-the right supply at each of them. The drop above M9, in the bumps and the
-package, adds to the block's and belongs to the chip's budget.
+VDD and VSS through bumps on M9, each with a 16 um square pad that contacts
+the block's M9 strap of its supply along 16 um. In the block's coordinates,
+with the origin at the lower left corner of the die, the bumps stand at:
 
-The block draws about 132 mW at SS by estimate, 52 mW of it in its macros.
-The workload run on the final netlist gives the measured figure.
+* VDD, 54 bumps: x = 5.994 + 48 i (i = 0 to 8), y = 16.050 + 48 j (j = 0 to 5)
+* VSS, 48 bumps: x = 29.994 + 48 i (i = 0 to 7), y = 20.850 + 48 j (j = 0 to 5)
+
+The block's static drop of at most 3% of 0.63 V on each rail is signed off
+with these bumps as its only sources, so the chip's bump map must place a
+bump of the right supply, with a pad of at least 16 um, at each of them. The
+drop above M9, in the bumps and the package, adds to the block's and belongs
+to the chip's budget. The block does not meet the limit yet at its queue
+macros on the west edge (the specification, section 9.3).
+
+The block draws 196.4 mW at SS (sign-off run R10), 172.4 mW of it in its
+macros, or 312 mA on each rail. A VDD bump carries 5.8 mA and a VSS bump
+6.5 mA on average. The four queue macros at the west edge draw 45 mA within
+35 by 51 um, so the bumps over them carry the most: 15.2 mA at the VDD bump
+at x = 5.994, y = 112.050 um and 22.6 mA at the VSS bump at x = 29.994,
+y = 116.850 um.
 
 8 Hand-off views
 ================
 
-The Makefile builds the views of Table 5 for each revision from the routed
-database, without any step by hand.
+The Makefile builds the views of Table 5 for each revision from its routed
+database, without any step by hand: ``make handoff-a0`` writes them to
+``build/handoff/a0`` and ``make handoff-b0`` to ``build/handoff/b0``, and
+``make handoff`` builds both. The folder also holds the database itself and
+``sources.sha256``, the checksums of the database and GDS that the views were
+made from.
 
 .. table:: Table 5. Hand-off views
 
@@ -218,13 +235,198 @@ database, without any step by hand.
    GDS          the full layout, with the kit's cells and macros merged
    LEF          the abstract, with pins, the outline, obstructions on M1 to M9 that
                 leave the free M7 stripes open, and the M8 and M9 supply pins
-   Liberty      a timing model for each corner (SS 0.63 V 100 C, FF), written in
-                one session for each corner from constraints without port
-                driving cells
+   DEF          the routed layout
+   Liberty      a timing model for each corner (SS 0.63 V 100 C, TT, FF), written
+                in one session for each corner from the func constraints
+                without port driving cells
    netlist      the routed Verilog netlist, macros as instances
-   SPEF         the extracted parasitics for each corner
-   SDC          the constraints for the func, shift and capture modes
+   SPEF         the extracted parasitics, one file for each corner
+   SDC          the constraints for the func, shift and capture modes, with the
+                port budgets tied to this layout's reference registers
    ============ ===================================================================
 
 The Liberty views leave the port driving cells out so that the top's own
-drivers are not counted twice.
+drivers are not counted twice. The platform's extraction rules hold one
+model, so the SPEF files of SS, TT and FF are one extraction and are equal.
+The timing models leave out path exceptions that name ``-through`` or ``-to``
+points (the hold exceptions between ``clk`` and ``ring_clk``, and those of
+the shift mode), so they can be tighter than the block's own timing on those
+paths. The B0 constraints of each mode are A0's followed by the B0 limits of
+the specification, section 8.5.
+
+9 Revision A0
+=============
+
+9.1 Build
+---------
+
+The A0 views are built by ``make handoff-a0`` from the routed database of the
+flow's final stage (``repair``) and the GDS streamed from it. The figures of
+this section come from that build in ``build/handoff/a0``, whose database is
+named with its SHA-256 checksum in the source line of each generated table.
+Tables 6 to 10 are written by ``flow/handoff_report.py`` (``make
+handoff-report-a0``) from the hand-off folder and are not edited by hand. The
+report reads the Liberty tables at 20 ps of transition at the clock and data
+pins and 4 fF on each output, close to the conditions of the block's closure.
+A BUFx8 gives 21.5 ps at the clock pins at SS and 12.0 ps at FF on this
+build. The insertion delays, setup and hold of the tables move by about 3 ps
+for each 10 ps of clock transition.
+
+9.2 Pins
+--------
+
+Table 6 gives the signal pins by group, edge and layer, with the span that
+each group takes along its edge, measured from the south-west corner of the
+die. The LEF abstract and the DEF give the position of every pin. The supply
+pins are the M9 straps of VDD and VSS.
+
+.. include:: handoff/a0_pins.rst
+
+9.3 Clocks
+----------
+
+Table 7 gives the insertion delay from each clock pin to the registers that
+the models give for a rising edge, early (min) and late (max), and the
+minimum period that the models allow. The chip balances its clock tree to the
+block's clock pins with these figures, at each corner with the model of that
+corner.
+
+.. include:: handoff/a0_clocks.rst
+
+9.4 Interface timing
+--------------------
+
+Table 8 gives, for each interface and corner, the worst setup and hold
+requirement of its inputs and the longest and shortest delay of its outputs,
+with the worst output transition. Setup and hold are counted at the input
+pin against the rising edge at the block's clock pin, and output delays from
+that edge to the output pin. Because the edge reaches the registers only
+after the insertion delay of Table 7, setup is negative and hold is large: an
+input may change after the edge at the clock pin, but it must then stay
+stable for the hold figure.
+
+.. include:: handoff/a0_timing.rst
+
+Table 9 lists the ports that have no timing arc in the models. They are
+outputs that carry a constant in this layout, inputs whose value the block
+does not use, and ``scan_en``, which the func mode holds at 0. The chip must
+still drive every input to a defined level.
+
+.. include:: handoff/a0_untimed.rst
+
+9.5 Reserved M7 stripes
+-----------------------
+
+Table 10 gives the M7 stripes kept free for the chip's routing, as the DEF's
+routing blockages give them. The stripes span the full height of the die, and
+the LEF abstract leaves M7 open on them and only there.
+
+.. include:: handoff/a0_stripes.rst
+
+9.6 Bumps and power
+-------------------
+
+The bump positions are those of the specification, section 7.5, and the
+chip must place a bump of the right supply at each of them (section 7.3).
+The hand-off build measures no power. The sign-off command's power check
+on the A0 layout of run R12 gives 197.1 mW at SS for the testbench's
+workload, 312 mA on each rail, with the macros' power as their Liberty and
+the specification state it (an estimate). The static drop with these bumps
+as the only sources is 51.9 mV on VDD and 62.4 mV on VSS at the west queue
+macros, over the 18.9 mV limit; the block is not signed off on drop.
+
+10 Revision B0
+==============
+
+10.1 Build
+----------
+
+The B0 views are built by ``make handoff-b0`` from the database and GDS of
+the B0 ECO (``make b0``, ``build/b0/b0.odb`` and ``build/b0/b0.gds``). Each
+mode's constraints are A0's followed by the B0 limits, which raise the hold
+uncertainty to 10 ps and lower the data-net transition limit to 75 ps. The
+B0 models therefore carry at most 75 ps as the transition limit of their
+input pins. Hold uncertainty is no part of a timing model, so the chip
+applies B0's 10 ps in its own constraints.
+
+The figures of this section come from the build in ``build/handoff/b0``,
+whose database is named with its checksum in the source line of each table.
+That database is the ECO's result of run R13, which the sign-off command
+has timed but not signed off whole, and the tables are written again by
+``make handoff-report-b0`` whenever the ECO changes it. The
+report reads the models at the conditions of section 9.1.
+
+10.2 Pins
+---------
+
+Table 11 gives the B0 signal pins in the form of Table 6. The ECO keeps A0's
+pins, and the two tables are equal.
+
+.. include:: handoff/b0_pins.rst
+
+10.3 Clocks
+-----------
+
+Table 12 gives the B0 insertion delays and minimum periods. The ECO keeps
+A0's clock tree, and the insertion delays lie within 1.0 ps of Table 7. The
+minimum period of ``clk`` at SS is 832.3 ps against A0's 832.0 ps, both
+within the 833 ps period.
+
+.. include:: handoff/b0_clocks.rst
+
+10.4 Interface timing
+---------------------
+
+Table 13 gives the B0 interface timing in the form of Table 8. It differs
+from Table 8 by at most 6.0 ps (setup of ``axi_*`` at SS, where B0's slew
+repair sped up the inputs' paths).
+
+.. include:: handoff/b0_timing.rst
+
+Table 14 lists the B0 ports that have no timing arc in the models, the same
+ports as Table 9.
+
+.. include:: handoff/b0_untimed.rst
+
+10.5 Reserved M7 stripes
+------------------------
+
+Table 15 gives the B0 reserved stripes in the form of Table 10, which it
+equals.
+
+.. include:: handoff/b0_stripes.rst
+
+10.6 Bumps and power
+--------------------
+
+The bump positions are A0's, since the ECO keeps the power grid. The
+hand-off build measures no power for B0.
+
+11 Rules at the chip
+====================
+
+The chip must keep the following rules around either revision:
+
+1. ``clk`` and ``ring_clk`` are driven at least as strongly as a BUFx8 at
+   the block's pins, so that their transition there is at most what a BUFx8
+   gives, 21.5 ps at SS and 12.0 ps at FF (section 9.1), well within the
+   60 ps limit of clock nets.
+2. The chip's clock tree is balanced to the block's clock pins with the
+   insertion delay of the model of each corner, read from one corner at a
+   time.
+3. Every input is driven by the chip's own cell, which the models do not
+   contain, and every output sees a load that the model's tables cover
+   (up to 92 fF). The transition at each input stays within the limit that
+   the model gives for that pin. The limit is the data-net limit (100 ps at
+   A0, 75 ps at B0) less what the block's own wire behind the pin takes.
+4. Inputs meet the setup and hold of Table 8 (or of the B0 table) at the
+   block's pins, with the chip's own uncertainty on top. B0 is timed with
+   10 ps of hold uncertainty.
+5. Top-level nets cross the block only on M7, inside the reserved stripes.
+   No chip shape lies over the block on M1 to M6, on M7 outside the stripes,
+   or on M8 and M9 other than the bumps.
+6. A bump of the right supply stands at every position of the specification,
+   section 7.5.
+7. In flat timing the block is read with its netlist, its SPEF and the SDC
+   of the mode, and with the port budgets that the SDC ties to the block's
+   reference registers.

@@ -557,6 +557,14 @@ flip-flop. The paths into macro inputs give up that offset at SS, where it
 grows to about 76 ps with the cell delays, and Table 13 shows that they have
 the slack for it. The delay cells of the kit are freed for hold repair only.
 
+The layout does not build that branch. Built in run R06, it clocked the
+macros 28 to 49 ps ahead at FF but cost about 80 ps of setup at SS, because
+the register tree's gated subtrees had to wait for it. On the builder's
+single tree (R12) the macros are clocked 11 ps late to 15 ps early at FF,
+and B0's hold repair at 10 ps (R13) leaves hold cells at 5.00% of cell area,
+against the cap of 7% and the budget of Table 14. The delay cells carry the
+macros' hold in place of the offset.
+
 The hold-buffer budget at B0's 10 ps, as a share of cell area, is given in
 Table 14. It rests on the typical-only macro views and is an estimate.
 
@@ -731,13 +739,37 @@ pending list with the figure of section 9.2.
 
 The walker count moves the size most. The plan estimated about 30,000
 cells outside the walkers and about 1,250 for each walker, which gave 50,000
-at 16, 80,000 at 40 and 90,000 at 48. The first synthesis measured about
-55,000 cells outside the walkers and about 2,040 for each walker (run record
-R01), so 40 walkers gave 131,377 cells. WALKERS is set to 16, the value in
-the accepted range nearest to 80,000 instances, and the block synthesizes to
-about 92,000 cells and places about 142,000 instances with taps, scan and
-repair buffers. The size target is therefore missed and stays open, and the
-walk-rate target at 16 walkers is one walk every two cycles.
+at 16, 80,000 at 40 and 90,000 at 48. The first synthesis corrected the
+estimate: by module it counted about 55,000 cells outside the walkers and
+about 2,040 in each walker, and 40 walkers gave 131,377 cells in all (run
+record R01). WALKERS is therefore 16, the value in the accepted range
+nearest to the estimate, and the planned size is the measured one at 16:
+about 93,000 synthesized cells (92,707 with the 32 macros). The walk-rate
+target at 16 walkers is one walk every two cycles.
+
+Layout adds to that count as Table 18a gives for run R12 (runs/
+size_growth.rst): 163,110 standard cells and 174,705 instances with taps,
+without fill and decap. Most of the growth is repair buffers on long nets,
+the scan-enable tree and hold cells, so the estimate of about 80,000 placed
+instances is missed and stays open.
+
+.. table:: Table 18a. Instances of run R12 by kind
+
+   ==================================== =========
+   kind                                 instances
+   ==================================== =========
+   synthesized cells and macros         92,707
+   port buffers and tie copies          2,440
+   placement repair buffers and remaps  44,527
+   clock tree buffers                   2,181
+   repair at the tree and global route  10,598
+   hold cells (tree, global route)      18,123
+   routed repair                        219
+   tap and edge cells                   11,563
+   synthesized cells that repair        -7,653
+   removed, net of 2 lockup latches
+   total without fill and decap         174,705
+   ==================================== =========
 
 Table 18 gives the remaining physical targets.
 

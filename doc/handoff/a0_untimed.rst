@@ -1,0 +1,16 @@
+.. ----------------------------------------------------------------------
+.. a0_untimed.rst: A0 ports without timing arcs, generated
+.. ----------------------------------------------------------------------
+
+.. Written by flow/handoff_report.py from build/handoff/a0, database build/flow/repair.odb (sha256 670fc5544714b793); not edited by hand.
+
+.. table:: Table 9. A0 ports without timing arcs
+
+   ========== =======================================================================================================
+   ports      ports without a timing arc
+   ========== =======================================================================================================
+   ``tlb_*``  tlb_cpl_data[127:108] tlb_req_data[127:104]
+   ``snp_*``  snp_req_data[55:46]
+   ``axi_*``  axi_arburst[1:0] axi_arcache[3:0] axi_arlen[7:0] axi_arprot[2:0] axi_arsize[2:0] axi_rlast axi_rresp[0]
+   ``scan_*`` scan_en
+   ========== =======================================================================================================
