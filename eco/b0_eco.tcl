@@ -308,6 +308,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 read_constraints
 repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds $eco_routed_rounds \
     -hold_margin $eco_hold_margin -skip_design -all_gains
+# Slew once more on the routed wires: the slew repair's own buffers had
+# inputs up to 154 ps, on nets that the router drew longer than estimated
+# (run R13). Limits are repaired alone, the changed nets routed again, and
+# setup and hold repaired on the routed layout after them.
+read_constraints
+extract
+set round_cells [placement_snapshot]
+global_route -start_incremental
+repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+legalize $round_cells
+set drc_count [reroute $round_cells [expr {$eco_rounds + 1}]]
+read_constraints
+repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds $eco_routed_rounds \
+    -hold_margin $eco_hold_margin -skip_design -all_gains
+
 set drc_report [file join $report_dir ${eco_name}_drc.rpt]
 file delete -force $drc_report
 detailed_route -droute_end_iter $route_end_iteration -verbose 0 -output_drc $drc_report
