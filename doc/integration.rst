@@ -351,7 +351,7 @@ applies B0's 10 ps in its own constraints.
 
 The figures of this section come from the build in ``build/handoff/b0``,
 whose database is named with its checksum in the source line of each table.
-That database is the ECO's result of run R13, which the sign-off command
+That database is the ECO's result of run R14, which the sign-off command
 has timed but not signed off whole, and the tables are written again by
 ``make handoff-report-b0`` whenever the ECO changes it. The
 report reads the models at the conditions of section 9.1.
@@ -369,7 +369,7 @@ pins, and the two tables are equal.
 
 Table 12 gives the B0 insertion delays and minimum periods. The ECO keeps
 A0's clock tree, and the insertion delays lie within 1.0 ps of Table 7. The
-minimum period of ``clk`` at SS is 832.3 ps against A0's 832.0 ps, both
+minimum period of ``clk`` at SS is 832.6 ps against A0's 832.0 ps, both
 within the 833 ps period.
 
 .. include:: handoff/b0_clocks.rst

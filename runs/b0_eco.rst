@@ -3,8 +3,8 @@
 .. ----------------------------------------------------------------------
 
 ===================================================
-B0 ECO: first runs on R10, and R13 on R12's layout
-===================================================
+B0 ECO: first runs on R10, R13 and R14 on R12's layout
+========================================================
 
 1 Start
 =======
@@ -201,6 +201,39 @@ slew pins are the inputs of buffers that the ECO's slew repair added, whose
 nets the router drew longer than the repair estimated; the routed rounds
 repair setup and hold only, so nothing repaired them again. A routed round
 of limits alone, held to setup, is the next step.
+
+6 R14: slew repaired again on the routed wires
+==============================================
+
+R14 (commit 15c65e1) adds that step after the routed rounds: limits alone
+on the extracted layout, the changed nets routed again (39 nets), and the
+routed setup and hold rounds once more. The sign-off command
+(``--only slack,electrical,frozen``, build/signoff/r14_b0):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   FAIL  electrical   16 of 19 items passed
+     fail slew/func/SS: 75 pins over; worst rebuffer409838/A 0.09325 ns (at most 0.075)
+   PASS  slack        54 of 54 items passed
+   figures: period_ns=0.833 setup_slack_ns=0.009791 hold_slack_ns=0.00154
+
+.. table:: Table 5. R13 and R14 by the sign-off command
+
+   ============================== ============ ============
+   figure                         R13          R14
+   ============================== ============ ============
+   setup WNS at SS                +9.9 ps      +9.8 ps
+   hold WNS at FF, 10 ps          +1.5 ps      +1.5 ps
+   data pins over 75 ps, SS       84           75
+   data pins over 75 ps, TT, FF   6, 2         0, 0
+   worst data-net slew at SS      154.5 ps     93.3 ps
+   disturbed cells, largest move  1,233, 3.24  1,252, 3.24
+   ============================== ============ ============
+
+R14's netlist is proved equal to A0's routed netlist and to the RTL, and
+its hand-off views and tables were built again. The own checks of hold
+area, Vt mix and reserved stripes ran on R13, not on R14.
 
 Not run on R13: the sign-off command whole (its function, logic, layout
 and deck groups), the own clock-slew check on B0 (the tree is A0's), and

@@ -30,15 +30,16 @@ macros included. Overflow and DRC count only once routing runs.
    R11   fd51aba+ trials      16         see record
    R12   bc4ac8e  parts       16         +11.4     0         +4.6 FF   0      0     n/a        174,705
    R13   3e2a3b6  B0 ECO      16         +9.9      0         +1.5 FF   0      0     n/a        175,335
+   R14   15c65e1  B0 ECO      16         +9.8      0         +1.5 FF   0      0     n/a        175,345
    ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
 
 R11 (trials on clock slew, the router markers and the drop, each in a
 build folder of its own) is recorded in r11_closure_trials.rst. R12 is the
 A0 layout of commit bc4ac8e: its timing, electrical, routing, power and
 drop were run by the sign-off command in parts (--only), not whole, and
-the own checks ran on it. R13 is the B0 ECO on R12: its row gives the
-sign-off command's slack check of the third version, with B0's 10 ps hold
-uncertainty; R13 is recorded in b0_eco.rst. Sizes are counted by checks/size_growth.py without fill and
+the own checks ran on it. R13 and R14 are the B0 ECO on R12: their rows give
+the sign-off command's slack check, with B0's 10 ps hold uncertainty; both
+are recorded in b0_eco.rst. Sizes are counted by checks/size_growth.py without fill and
 decap cells. R01 is recorded in r01_first_synthesis.rst, R02 and R03 in
 r02_placed_timing.rst, R05 in r05_first_route.rst, R06 (trials of the
 macro clock branch; its row is the first trial) in r06_clock_tree_trials.rst,

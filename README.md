@@ -28,33 +28,33 @@ records, not A0's flow. The sign-off command ran on R12 in parts, not whole:
 slack, electrical and routing pass, power passes, the drop stays open, and
 the constraint audits of the sdc and clocks checks had not ended when these
 figures were taken. The last whole run was R10 (commit 0a15251, SIGNOFF
-OPEN). B0 is built by make from R12's routed database (run R13, commit
-3e2a3b6); the sign-off command ran on it in parts (frozen, slack,
+OPEN). B0 is built by make from R12's routed database (run R14, commit
+15c65e1); the sign-off command ran on it in parts (frozen, slack,
 electrical): the frozen table and slack in every mode pass with 10 ps of
-hold uncertainty, and 84 data pins stay over 75 ps at SS. `make signoff`
-with both revisions has not been run from a clean checkout, and
-runs/signoff.csv still holds R10's figures, so its next run needs
-`SIGNOFF_RECORD=1`. Release 1.0 is not declared. The runs are in
+hold uncertainty, and 75 data pins stay over 75 ps at SS. R13, the ECO's
+previous version, is recorded beside it. `make signoff` with both
+revisions has not been run from a clean checkout, and runs/signoff.csv
+still holds R10's figures, so its next run needs `SIGNOFF_RECORD=1`. Release 1.0 is not declared. The runs are in
 [runs/runs.rst](runs/runs.rst).
 
 The following table gives each target against what was measured.
 
-| target | specification | A0 (R12) | B0 (R13) |
+| target | specification | A0 (R12) | B0 (R14) |
 |---|---|---|---|
-| setup at SS, func | 833 ps, WNS at or above 0 | +11.4 ps (sign-off); +1.00 ps by the flow | +9.9 ps (sign-off); +0.73 ps by the flow |
+| setup at SS, func | 833 ps, WNS at or above 0 | +11.4 ps (sign-off); +1.00 ps by the flow | +9.8 ps (sign-off); +0.37 ps by the flow |
 | setup at SS, shift and capture | 10 ns | +4,556 and +252 ps (sign-off) | +4,556 and +252 ps (sign-off) |
 | hold at FF | 0 with 5 ps (A0), 10 ps (B0) uncertainty | +4.6 ps, every mode (sign-off) | +1.5 ps with 10 ps, every mode (sign-off) |
-| data-net transition | 100 ps (A0), 75 ps (B0) | electrical passes (sign-off) | 84 pins over 75 ps at SS, 6 at TT, 2 at FF, worst 154.5 ps at an ECO buffer's input (open, sign-off) |
+| data-net transition | 100 ps (A0), 75 ps (B0) | electrical passes (sign-off) | 75 pins over 75 ps at SS, none at TT and FF, worst 93.3 ps (open, sign-off) |
 | clock-net transition | 60 ps at every tree pin | 52 pins over at SS, 1 at TT and FF, worst 71.4 ps, every mode (open, own check) | clock tree kept from A0 |
 | router DRC | none | 0 markers (sign-off routing passes) | 0 markers (the router's check in the ECO) |
 | static drop | 18.9 mV per rail at SS | 51.9 mV VDD, 62.4 mV VSS at the west queue macros, 8.0 mV at cells elsewhere (open) | grid kept from A0 |
 | power at SS | 132 mW first estimate | 197.1 mW (sign-off power, workload) | not measured |
-| hold buffers | under 7% of cell area at B0 | 5.01%, 18,220 cells (own check) | 5.00%, 18,232 cells (own check) |
-| SLVT share | at most 25% of cells | 19.24% (own check) | 19.13% (own check) |
-| ECO disturbance | at most 5% of instances, no move over 5 um | n/a | 1,233 cells, 0.71% of 174,705; largest move 3.24 um; macros, pins and grid unchanged (own check) |
+| hold buffers | under 7% of cell area at B0 | 5.01%, 18,220 cells (own check) | 5.00%, 18,232 cells (own check, R13) |
+| SLVT share | at most 25% of cells | 19.24% (own check) | 19.13% (own check, R13) |
+| ECO disturbance | at most 5% of instances, no move over 5 um | n/a | 1,252 cells, 0.72% of 174,705; largest move 3.24 um; macros, pins and grid unchanged (own check) |
 | equivalence | netlist equal to the RTL (and B0 to A0) | proved in the flow (make equivalence) | proved against A0's routed netlist and the RTL |
-| reserved M7 tracks | no shape on a reserved track | none on a stripe (own check) | none on a stripe (own check) |
-| size | about 80,000 instances | 92,707 synthesized cells; 163,110 standard cells routed, 174,705 with taps (open) | 175,335 instances with taps, 630 added |
+| reserved M7 tracks | no shape on a reserved track | none on a stripe (own check) | none on a stripe (own check, R13) |
+| size | about 80,000 instances | 92,707 synthesized cells; 163,110 standard cells routed, 174,705 with taps (open) | 640 cells added to A0's |
 | walk rate, lock-step layout | min(1, WALKERS/32) = 0.5 walks/cycle | 0.572 | function unchanged |
 | snoop rate | 1 per cycle | 1.00 | function unchanged |
 | hit latency per level | at most 8 cycles | 7 cycles | function unchanged |
@@ -73,7 +73,7 @@ What is open is listed in [signoff/pending](signoff/pending) with its
 figure: the static drop at the west queue macros, clock-net slew and the
 size against the estimate of 80,000 instances. Review finding R10 (the
 macro clock offset) is closed: on the single tree B0's hold repair at 10 ps
-leaves hold cells at 5.00% of cell area. For B0, the data-net transition at 75 ps is open (84 pins at SS), beside the drop and clock slew that it keeps from A0; the sign-off command has not run whole on B0, so B0 has no pending list of its own yet. The closure trials of each class are
+leaves hold cells at 5.00% of cell area. For B0, the data-net transition at 75 ps is open (75 pins at SS), beside the drop and clock slew that it keeps from A0; the sign-off command has not run whole on B0, so B0 has no pending list of its own yet. The closure trials of each class are
 in [runs/r11_closure_trials.rst](runs/r11_closure_trials.rst).
 
 ## RTL freeze
