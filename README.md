@@ -105,8 +105,8 @@ and the hand-off report included. The B0 ECO itself (about 15 minutes) and
 its proofs do not fit CI's 30 minutes beside the flow, so `make signoff`
 runs them and CI does not. In a clean clone with an empty HOME, CI passed
 all 30 steps in 38 minutes at commit 3e2a3b6 and rebuilt R12's routed DEF
-byte for byte; later commits change documents, records and signoff/pending
-only.
+byte for byte; later commits change the B0 ECO script, which CI does not
+run, and documents, records and signoff/pending.
 
 `make signoff` rebuilds both revisions from a clean checkout: A0 to GDS,
 the B0 ECO on A0's routed database, and the hand-off views of both. It
