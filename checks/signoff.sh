@@ -8,9 +8,19 @@ cd "$(dirname "$0")/.."
 jobs=${SIGNOFF_JOBS:-10}
 # SIGNOFF_RECORD=1 writes this run's figures to runs/signoff.csv; without
 # it the run compares its figures with that file.
+# SIGNOFF_RELEASE=1 runs each configuration against the release bars
+# instead, where no item may be open: pending rows fail, and the run still
+# compares its figures with runs/signoff.csv. The two cannot be combined.
 record_flag=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ] && [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  echo "signoff.sh: SIGNOFF_RECORD and SIGNOFF_RELEASE exclude each other" >&2
+  exit 2
+fi
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record_flag=(--record)
+fi
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  record_flag=(--release)
 fi
 # The own checks run beside the sign-off command, on cores of their own
 own_cpus=${OWN_CPUS:-12-14}

@@ -134,7 +134,10 @@ the own checks of B0's DEF (`make own-checks-b0`). Before them it proves
 B0 equal to A0 and to the RTL and counts B0's disturbance of A0.
 `SIGNOFF_JOBS` sets the sign-off command's cores (10 unless given). With
 `SIGNOFF_RECORD=1` the runs write their figures to `runs/signoff.csv`;
-without it, the record check compares them with that file. The sign-off
+without it, the record check compares them with that file. With
+`SIGNOFF_RELEASE=1` each run is `signoff run --release` instead: the
+release bars, where every pending row counts as a failure, and the record
+check still compares with `runs/signoff.csv`. The sign-off
 command took 1 h 40 min on A0 and 1 h 36 min on B0 with `-j 10` (R16), and the
 own checks of A0 42 min beside it, so the whole target takes about 4 h:
 about 40 minutes of building and two sign-off runs. In this form it has
