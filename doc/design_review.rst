@@ -157,9 +157,13 @@ passed. Table 1 lists the findings.
        routed A0 layout under B0's hold uncertainty and slew limit (own-b0):
        on R12, 341 instances fail (one hold endpoint at FF by 0.37 ps, 340
        drivers of nets over 75 ps) against 1,747 at 1%. The ECO on R12
-       (R14) added, resized or moved 0.72% of A0's 174,705 instances (1,252
+       (R15) added, resized or moved 0.71% of A0's 174,705 instances (1,248
        cells), none by more than 3.24 um (make own-eco-disturbance), and
-       met setup and hold under B0; 75 data pins stay over 75 ps at SS.
+       met setup and hold under B0 in the whole sign-off run R16 (setup
+       +10.0 ps, hold +1.5 ps); 8 data pins stay over 75 ps at SS, worst
+       81.8 ps, on four east axi_rdata inputs and their first cells
+       (R14: 75 pins). Both bars of the test are met; those 8 pins stay
+       open as B0's data-net transition.
    * - R12
      - M6 and M8 both run horizontally, so the grid reaches M5 and M6 only
        through M7. Via stacks under the reserved stripes put metal on reserved
