@@ -145,7 +145,8 @@ the flow now derives. The last two rows are solver trials only. None meets
 18.9 mV; the cells east of x = 50 um drop at most 8.0 and 7.7 mV. What
 remains is the VDD M6 run to the M7 strap and the mesh around the VSS bump
 24 um east of the low macros. Moving the queue macros under unreserved M7
-columns, or bumps over that cluster, were not tried.
+columns was tried later, with a macro grid, in R19
+(r19_queue_drop_trial.rst); bumps over that cluster were not tried.
 
 5 Hold cells and size
 =====================

@@ -34,10 +34,16 @@ macros included. Overflow and DRC count only once routing runs.
    R15   9957180  B0 ECO      16         +10.0     0         +1.5 FF   0      0     n/a        175,345
    R16   6dbd764  sign-off A0 16         +11.4     0         +4.6 FF   0      0     64,094     174,705
    R16   9957180  sign-off B0 16         +10.0     0         +1.5 FF   0      0     64,134     175,345
+   R18   fe38d1d  trials      16         see record
+   R19   45bd763  trial, rep. 16         -12.96    -0.784    +5.16 FF  0      0     64,536     174,966
    ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
 
 R11 (trials on clock slew, the router markers and the drop, each in a
-build folder of its own) is recorded in r11_closure_trials.rst. R12 is the
+build folder of its own) is recorded in r11_closure_trials.rst. R18 (size
+trials of the placement repair) is recorded in size_growth.rst, R19 (the
+queue macros moved under both M7 straps with a macro grid, through the
+flow's routed repair on two threads, flow's figures) in
+r19_queue_drop_trial.rst. R12 is the
 A0 layout of commit bc4ac8e: its timing, electrical, routing, power and
 drop were run by the sign-off command in parts (--only), not whole, and
 the own checks ran on it. R13 and R14 are the B0 ECO on R12: their rows give

@@ -1,0 +1,117 @@
+.. ----------------------------------------------------------------------
+.. r19_queue_drop_trial.rst: queue macros off the reserved stripes
+.. ----------------------------------------------------------------------
+
+=====================================================================
+R19: the queue macros under both M7 straps, with a macro grid of M5/M6
+=====================================================================
+
+1 Why
+=====
+
+The static drop of A0 misses at the invalidation queue's low macro
+(51.9 mV on VDD and 62.4 mV on VSS in the whole sign-off run R16, against
+18.9 mV). R11 placed the cause below M7 (r11_closure_trials.rst, Table 2):
+each queue macro draws 7.08 mW through one M5 strap of each supply, and
+u_invq.u_queue_lo (x 3.24 to 9.32 um) lies under the reserved M7 stripe of
+its column (x 3.24 to 7.08 um), so its current reaches M7 over a run of
+M6. Two causes were open: the single strap, and the strap pair that does
+not cross the macro. This trial takes on both in the layout, not only in
+the solver.
+
+Each power column is 11.52 um wide: the reserved stripe over its first
+3.84 um, then the VSS and the VDD M7 strap (0.544 um wide, 2.0 um apart)
+centred in the rest, at x 9.376 and 11.920 um in the first column and
+23.04 um further in the third. A macro grid only joins M7 where both of
+that column's straps pass over the macro.
+
+2 How it was run
+================
+
+tools/trials/queue_grid.sh copies flow/, applies tools/trials/
+queue_grid.patch and runs the named stages into a build folder of its
+own, from the synthesized netlist of the clean build of commit f060749
+(R17, byte for byte R12's), on two threads. The patch moves each queue
+pair east by a shift of its own (intake pair, then invalidation-queue
+pair), and adds a macro grid over the four queue macros: M5 and M6 straps
+at the given pitch and the flow's widths, joined to the macros' M4 pins
+and up to M7. With no shift and no grid it rebuilds R12's floorplan DEF
+byte for byte.
+
+The drop is the router's own grid solver (tools/trials/drop_trial.tcl),
+with the pad points of the flow's bump map as sources and M8 and M9 given
+M7's sheet resistance, which the kit's RC script leaves out. It is not the
+sign-off command's ir check, which is the judge. On R12's routed layout it
+reads 58.3 mV on VDD and 67.9 mV on VSS at u_invq.u_queue_lo, at the same
+point as sign-off (51.9 and 62.4 mV in R16), so it reads 12% and 9% high
+there. The floorplan figures count the macros' power alone (121 mW of the
+solver's estimate); the placed and routed ones count all cells.
+
+3 Results
+=========
+
+.. table:: Table 1. Worst drop at a queue macro by the router's solver (mV)
+
+   ========= ============================ ====== ======== ====== ======= ==================
+   stage     shift intake, invq (um);     VDD    at       VSS    at      note
+             grid pitch (um)
+   ========= ============================ ====== ======== ====== ======= ==================
+   floorplan 0, 0; none (R12)             56.7   invq lo  66.2   invq lo control
+   floorplan 3.84, 3.84; none             60.8   invq lo  45.2   invq lo straps cross, one M5
+   floorplan 0, 0; 1.92                   199.1  intake lo 31.1  invq lo grid with no VDD strap
+                                                                         above: cut off
+   floorplan 3.84, 3.84; 1.92             20.3   invq hi  170.7  intake hi intake hi lost its
+                                                                         VSS strap
+   floorplan 1.92, 3.84; 1.92             20.2   invq hi  28.1   invq lo both straps over all four
+   floorplan 1.92, 3.84; 0.96             16.2   invq hi  22.6   invq lo trial f5
+   placement 0, 0; none (R12)             58.0   invq lo  67.7   invq lo
+   placement 1.92, 3.84; 0.96             17.5   invq hi  23.7   invq lo
+   repair    0, 0; none (R12)             58.3   invq lo  67.9   invq lo sign-off: 51.9, 62.4
+   repair    1.92, 3.84; 0.96             17.7   invq hi  23.9   invq lo
+   ========= ============================ ====== ======== ====== ======= ==================
+
+With trial f5 carried through the whole flow, the worst drop of any other
+instance is 15.7 mV on VDD and 18.5 mV on VSS (edge cells at the west core
+edge). Scaled by the solver's reading against sign-off on R12, f5 would
+come to about 15.8 mV on VDD, under the 18.9 mV limit, and about 22 mV on
+VSS, over it. The drop that remains on VSS is mostly the mesh's: at the
+floorplan stage the cells beside u_invq.u_queue_lo drop 15.4 mV on VSS
+alone, and the nearest VSS bumps stand 24 um east of the VDD bumps of the
+west column.
+
+.. table:: Table 2. Trial f5 through the flow against R12 (flow's figures, SS)
+
+   ================================ ============ ============
+   figure                           R12          f5 (R19)
+   ================================ ============ ============
+   threads                          8            2
+   setup at placement               +27.29 ps    +30.45 ps
+   setup at the clock tree stage    +1.50 ps     +7.53 ps
+   setup at global route            -34.44 ps    -29.84 ps
+   setup after detailed route       -10.73 ps    -20.49 ps
+   setup after the routed repair    +1.00 ps     -12.96 ps (TNS -0.78 ns)
+   hold at FF after the repair      +5.09 ps     +5.16 ps
+   clock slew, flow's extraction    72.5 ps      74.9 ps
+   router markers                   0            0
+   instances, fill and decap in     382,449      377,676
+   ================================ ============ ============
+
+The 20 endpoints that miss setup in f5 are all u_bank2.line_valid
+registers, at the south bank, not near the queue macros. Placement, the
+tree and global route read better than R12, and the loss comes at
+detailed routing; the thread count alone moves the placement repair of the
+same netlist by 5.5 ps (R18), so this trial does not show whether the
+move costs setup.
+
+4 What it leaves
+================
+
+Trial f5 is the first change that reaches the VDD limit, and it does so
+in the layout, not only in the solver. It was not taken into A0: it
+changes the floorplan, which the whole flow, B0's ECO and both whole
+sign-off runs would have to follow, and it does not close VSS. The next
+A0 needs f5's macro positions and grid, a VSS source nearer the west
+queue macros (a VSS bump column on the west edge, which the integration
+notes would have to place) and closed setup at the routed repair. Not run
+on f5: the sign-off command, the floorplan check, the own checks and the
+B0 ECO.
