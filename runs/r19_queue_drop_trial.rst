@@ -103,15 +103,40 @@ detailed routing; the thread count alone moves the placement repair of the
 same netlist by 5.5 ps (R18), so this trial does not show whether the
 move costs setup.
 
+A second trial, f6, moved both pairs one power column further east
+(13.44 um for the intake pair and 15.36 um for the invalidation-queue pair,
+so that u_invq.u_queue_lo lies 5 to 11 um west of the VSS bump column at
+x 30 um), with the same grid:
+
+.. table:: Table 3. Trial f6 (macros one column further east)
+
+   ================================ ==================== =====================
+   figure                           f5                   f6
+   ================================ ==================== =====================
+   worst queue macro, floorplan     16.2 VDD, 22.6 VSS   17.1 VDD, 16.1 VSS
+   worst queue macro, placement     17.5 VDD, 23.7 VSS   17.9 VDD, 17.4 VSS
+   setup at placement               +30.45 ps            +0.39 ps
+   setup at the clock tree stage    +7.53 ps             -15.20 ps
+   setup at global route            -29.84 ps            -92.73 ps
+   ================================ ==================== =====================
+
+f6 meets the drop limit on both nets in the solver at placement, which
+reads about 10% high against sign-off, but its setup at global route lay
+outside the route stage's 40 ps window, so the stage stopped there. Its
+worst paths at global route run into u_bank1.line_valid from the bank's
+snoop-compare registers (-49.3 ps on placement parasitics), the same kind
+of path that f5 missed at u_bank2 after routing.
+
 4 What it leaves
 ================
 
 Trial f5 is the first change that reaches the VDD limit, and it does so
-in the layout, not only in the solver. It was not taken into A0: it
+in the layout, not only in the solver; f6 reaches both limits at
+placement but loses 90 ps of setup. Neither was taken into A0: each
 changes the floorplan, which the whole flow, B0's ECO and both whole
-sign-off runs would have to follow, and it does not close VSS. The next
-A0 needs f5's macro positions and grid, a VSS source nearer the west
-queue macros (a VSS bump column on the west edge, which the integration
-notes would have to place) and closed setup at the routed repair. Not run
-on f5: the sign-off command, the floorplan check, the own checks and the
-B0 ECO.
+sign-off runs would have to follow, and neither closes both the drop and
+setup. The next A0 needs f5's macro positions and grid, a VSS source
+nearer the west queue macros (a VSS bump column on the west edge, which
+the integration notes would have to place) and closed setup at the routed
+repair. Not run on f5 or f6: the sign-off command, the floorplan check,
+the own checks and the B0 ECO.
