@@ -10,7 +10,8 @@
 # at GRID um over the four queue macros, 0 for none), and runs the named
 # flow stages into OUT from the synthesized netlist of build/flow. A stage
 # drop-NAME runs drop_trial.tcl on OUT/NAME.odb and prints the worst drop
-# at each queue macro and at any other instance. TRIAL_THREADS (2) and
+# at each queue macro and at any other instance. TRIAL_WEST_VSS=1 adds a
+# VSS bump column at the west edge to the bump map. TRIAL_THREADS (2) and
 # TRIAL_CPUS (10-11) pin the runs.
 set -euo pipefail
 if [ $# -lt 4 ]; then
