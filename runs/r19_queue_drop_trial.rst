@@ -127,6 +127,27 @@ worst paths at global route run into u_bank1.line_valid from the bank's
 snoop-compare registers (-49.3 ps on placement parasitics), the same kind
 of path that f5 missed at u_bank2 after routing.
 
+The VSS drop that f5 leaves lies in the mesh between the west queue
+macros and the first VSS bump column, 24 um east of the VDD column. Trial
+f7 keeps f5's layout (the floorplan DEF is the same byte for byte) and
+adds a VSS bump column at the west edge to the bump map: five bumps at
+x 10.79 um, two M9 pitches west of the first VSS column, half a bump pitch
+north of the VDD rows, each on a crossing of VSS straps and 24 um from the
+nearest VDD bump. It was solved on f5's placed and routed databases:
+
+.. table:: Table 4. Trial f7 (f5 with a west VSS bump column; mV)
+
+   ========= ================ ================ ================
+   stage     worst macro VDD  worst macro VSS  worst other
+   ========= ================ ================ ================
+   placement 17.5 (invq hi)   12.7 (invq lo)   18.4 VDD, 12.0 VSS
+   repair    17.7 (invq hi)   12.8 (invq lo)   15.7 VDD, 12.0 VSS
+   ========= ================ ================ ================
+
+With the solver's reading against sign-off on R12 (12% and 9% high), f7
+would come to about 16 mV on VDD and 12 mV on VSS, under 18.9 mV on both.
+The sign-off command's ir check was not run on f5 or f7.
+
 4 What it leaves
 ================
 
@@ -135,8 +156,9 @@ in the layout, not only in the solver; f6 reaches both limits at
 placement but loses 90 ps of setup. Neither was taken into A0: each
 changes the floorplan, which the whole flow, B0's ECO and both whole
 sign-off runs would have to follow, and neither closes both the drop and
-setup. The next A0 needs f5's macro positions and grid, a VSS source
-nearer the west queue macros (a VSS bump column on the west edge, which
-the integration notes would have to place) and closed setup at the routed
-repair. Not run on f5 or f6: the sign-off command, the floorplan check,
-the own checks and the B0 ECO.
+setup. The next A0 needs f5's macro positions and grid, f7's west VSS bump
+column (53 VSS bumps in place of 48, which the specification's bump map
+and the integration notes would have to give), and closed setup at the
+routed repair, which f5 missed by 13 ps on two threads. Not run on f5, f6
+or f7: the sign-off command, the floorplan check, the own checks, the
+flow on its own eight threads and the B0 ECO.
