@@ -84,7 +84,7 @@ west column.
    ================================ ============ ============
    figure                           R12          f5 (R19)
    ================================ ============ ============
-   threads                          8            2
+   threads                          8            2 (and 4, same DEF)
    setup at placement               +27.29 ps    +30.45 ps
    setup at the clock tree stage    +1.50 ps     +7.53 ps
    setup at global route            -34.44 ps    -29.84 ps
@@ -99,9 +99,10 @@ west column.
 The 20 endpoints that miss setup in f5 are all u_bank2.line_valid
 registers, at the south bank, not near the queue macros. Placement, the
 tree and global route read better than R12, and the loss comes at
-detailed routing; the thread count alone moves the placement repair of the
-same netlist by 5.5 ps (R18), so this trial does not show whether the
-move costs setup.
+detailed routing. The loss is the change's, not the thread count's: the
+same runner with no shift and no grid on four threads rebuilt R12's
+floorplan, placement, tree, routed and repaired DEFs byte for byte, and f5
+on four threads gave the same repaired DEF as on two.
 
 A second trial, f6, moved both pairs one power column further east
 (13.44 um for the intake pair and 15.36 um for the invalidation-queue pair,
