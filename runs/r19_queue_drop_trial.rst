@@ -145,9 +145,26 @@ nearest VDD bump. It was solved on f5's placed and routed databases:
    repair    17.7 (invq hi)   12.8 (invq lo)   15.7 VDD, 12.0 VSS
    ========= ================ ================ ================
 
-With the solver's reading against sign-off on R12 (12% and 9% high), f7
-would come to about 16 mV on VDD and 12 mV on VSS, under 18.9 mV on both.
-The sign-off command's ir check was not run on f5 or f7.
+The sign-off command's power and ir checks then ran on f7 alone, in a
+working tree of its own whose build folder held f5's repaired DEF and
+whose signoff/pwc_bumps.toml held f7's bump map (``signoff run
+signoff/pwc.toml --only power,ir -j 2``, 20 min, beside the release run of
+B0; not committed):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 817 s         (196.8 mW)
+   OPEN  ir           1 of 2 items passed, 1195 s
+     fail drop/VDD: 3.0057 % (at most 3), 18.9 mV at u_invq.u_queue_hi.u_ram (34.2, 116.52)
+     pass drop/VSS: 2.4792 % (at most 3), 15.6 mV at u_invq.u_queue_lo.u_ram (10.12, 117.288)
+   SIGNOFF PARTIAL pwc (not signed off): 1 passed; open: ir
+
+On this layout sign-off reads above the router's solver (18.94 against
+17.7 mV on VDD, 15.6 against 12.8 mV on VSS), where on R12 it read below
+it, so the solver's figures of Tables 1 to 4 are guides only, not
+estimates of sign-off's. VSS meets the limit and VDD misses it by
+0.04 mV, at the invalidation queue's high macro, which has one VDD M7
+strap over it and stands 20 to 28 um from the VDD bump columns.
 
 4 What it leaves
 ================
@@ -159,7 +176,8 @@ changes the floorplan, which the whole flow, B0's ECO and both whole
 sign-off runs would have to follow, and neither closes both the drop and
 setup. The next A0 needs f5's macro positions and grid, f7's west VSS bump
 column (53 VSS bumps in place of 48, which the specification's bump map
-and the integration notes would have to give), and closed setup at the
-routed repair, which f5 missed by 13 ps on two threads. Not run on f5, f6
-or f7: the sign-off command, the floorplan check, the own checks, the
+and the integration notes would have to give), a little more VDD at the
+high invalidation-queue macro, and closed setup at the routed repair,
+which f5 missed by 13 ps. Not run on f5, f6 or f7: the sign-off command
+beyond f7's power and ir checks, the floorplan check, the own checks, the
 flow on its own eight threads and the B0 ECO.
