@@ -73,8 +73,8 @@ solver's estimate); the placed and routed ones count all cells.
 With trial f5 carried through the whole flow, the worst drop of any other
 instance is 15.7 mV on VDD and 18.5 mV on VSS (edge cells at the west core
 edge). Sign-off was not run on f5 itself; on f7, the same layout with more VSS
-bumps, it read above the solver (below), so f5's VSS misses in sign-off
-too. The drop that remains on VSS is mostly the mesh's: at the
+bumps, it read above the solver (below), so f5's VSS, 23.9 mV in the solver,
+is taken to miss in sign-off too (reasoned, not run). The drop that remains on VSS is mostly the mesh's: at the
 floorplan stage the cells beside u_invq.u_queue_lo drop 15.4 mV on VSS
 alone, and the nearest VSS bumps stand 24 um east of the VDD bumps of the
 west column.
