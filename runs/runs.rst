@@ -34,12 +34,17 @@ macros included. Overflow and DRC count only once routing runs.
    R15   9957180  B0 ECO      16         +10.0     0         +1.5 FF   0      0     n/a        175,345
    R16   6dbd764  sign-off A0 16         +11.4     0         +4.6 FF   0      0     64,094     174,705
    R16   9957180  sign-off B0 16         +10.0     0         +1.5 FF   0      0     64,134     175,345
+   R17   f060749  release A0  16         +11.4     0         +4.6 FF   0      0     64,094     174,705
+   R17   f060749  release B0  16         +10.0     0         +1.5 FF   0      0     64,134     175,345
    R18   fe38d1d  trials      16         see record
    R19   45bd763  trial, rep. 16         -12.96    -0.784    +5.16 FF  0      0     64,536     174,966
    ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
 
 R11 (trials on clock slew, the router markers and the drop, each in a
-build folder of its own) is recorded in r11_closure_trials.rst. R18 (size
+build folder of its own) is recorded in r11_closure_trials.rst. R17 (make
+signoff from a clean checkout of f060749, which rebuilt R12 and R15 byte
+for byte and ran both configurations at the release bars) is recorded in
+r17_release.rst. R18 (size
 trials of the placement repair) is recorded in size_growth.rst, R19 (the
 queue macros moved under both M7 straps with a macro grid, through the
 flow's routed repair on two threads, flow's figures) in
