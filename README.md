@@ -20,39 +20,52 @@ west and east edges), queues (plum, west edge). Cells by unit: walker pool
 and invalidation queue (red), ring (yellow); grey cells are clock tree,
 repair and hold cells, which carry no unit name.*
 
-## Status
+## Release 1.0
 
-Neither revision is signed off, and release 1.0 is not declared.
+Release 1.0 is declared with its misses listed below; neither revision has
+SIGNOFF PASS. The figures come from commit f060749: `make
+signoff SIGNOFF_RELEASE=1` in a clean clone of that commit with an empty
+build folder (run R17) rebuilt A0 and B0 in 14 minutes, byte for byte the
+layouts of runs R12 (A0) and R15 (B0), and then ran the sign-off command
+against the release bars on each configuration, one after the other, with
+every own check beside them. Later commits change records, documents,
+pending rows and trial scripts only.
+
+| configuration | `signoff run ... --release` (R17) |
+|---|---|
+| `signoff/pwc.toml` (A0) | SIGNOFF FAIL: 28 passed, lock and record among them; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults (5,482 s) |
+| `signoff/pwc_b0.toml` (B0) | SIGNOFF FAIL: 28 passed, lock, frozen and record among them; failed: ir, electrical; not applicable: antenna, rebuilt, levels, faults (4,993 s) |
+
+The release bars count every pending row as a failure. In the ordinary
+runs of R16 the same checks gave SIGNOFF OPEN on both configurations, with
+only the rows of [signoff/pending](signoff/pending) open. The record check
+passed 27 of 27 figures on each configuration against `runs/signoff.csv`, R16's record. The own checks of
+R17 pass except clock-net slew on A0.
+
+The misses, each with its best figure, its cause and its attempts:
+
+| miss | best figure | cause | attempts (records in runs/) |
+|---|---|---|---|
+| static drop, A0 and B0 (ir) | 51.9 mV VDD, 62.4 mV VSS at u_invq.u_queue_lo, limit 18.9 mV (R16, R17) | each queue macro draws 7.08 mW through one M5 strap a supply; the low macro lies under a reserved M7 stripe; the first VSS bumps stand 24 um east of the west queue macros | bump map to every edge with 16 um pads (in A0: 69.0/63.8 to 51.9/62.4 mV); macro grid and wider M8/M9 (solver only, R11); queue macros under both M7 straps with a macro grid, and a west VSS bump column (R19: sign-off's ir check on that trial layout gives 18.9 mV VDD, 3.006% against 3%, and 15.6 mV VSS, but the layout misses setup by 13 ps; not in A0) |
+| clock-net slew, A0 (own check; B0 keeps the tree) | 52 of 27,659 pins over 60 ps at SS, worst 71.4 ps; 1 pin at TT and FF | first nets under clock gates, 120 to 210 um long, at the inputs of leaf buffers; the router draws wide rules at least width | nine trials: at most 60 um between tree cells, copied clock gates, wide rules on every tree net, on the 134 longest or on the 43 worst routed nets, buffers on long wires, a second driver placed two ways, and useful skew, which A0 keeps for setup (R11, Table 1) |
+| size, A0 | 174,705 instances with taps, 163,110 routed standard cells, against about 80,000 | the frozen RTL synthesizes to 92,675 cells at the smallest WALKERS, 104,270 instances at the floorplan before any repair | placer without its early buffers (R03); scan chains by clock gate (trial F, setup missed by 3.9 ps); three placement repair settings that trade slack for area (R18) |
+| data-net transition at 75 ps, B0 (electrical) | 8 pins over at SS (4 east axi_rdata inputs and their first cells), worst 81.8 ps; none at TT or FF (R16, R17) | about 8 of the 9.75 fF on those port nets is coupling where they cross the east snoop-tag macros side by side on M6; the constraints drive each input with a BUFx2; pins and macros are frozen | nine trials of the ECO's port nets at twice the spacing: 50 to 215 nets, on M6 alone, M5 to M7 or M2 to M7, with and without further passes; the stage keeps 50 nets on M2 to M7 (b0_eco.rst, Table 6) |
 
 **A0** is the layout of run R12 (flow of commit bc4ac8e, unchanged since).
-The sign-off command ran on it whole (run R16, at commit 6dbd764): SIGNOFF
-OPEN, 27 checks passed and only the static drop open on its pending row.
-Slack, electrical, routing, drc, lvs, gatesim, mutants and the constraint
-audits (sdc, clocks, constrained, exceptions) pass. The own checks of R12
-pass except clock-net slew.
-
-**B0** is the ECO of run R15 (commit 9957180), built by `make b0` from
-R12's routed database. The sign-off command ran on it whole (run R16):
-SIGNOFF OPEN, 27 checks passed, with electrical and the static drop open on
-their pending rows; the frozen table, slack in every mode and corner with
-10 ps of hold uncertainty, grid, routing, drc, lvs, gatesim and the
-constraint audits pass. The data-net transition at 75 ps misses on 8 pins
-at SS (4 `axi_rdata` inputs and their first cells, worst 81.8 ps; R14 had
-75, worst 93.3 ps), and B0 keeps A0's drop. B0's netlist is proved equal to
-A0's routed netlist and to the RTL, and its own checks pass.
-
-The two whole runs were made by hand, one after the other, on the layouts
-that make had built in the working folder from the committed scripts (CI
-rebuilt R12's DEF byte for byte at 3e2a3b6). `make signoff`, which first
-rebuilds both revisions from a clean checkout, was not run in this form.
-Both runs wrote their figures to runs/signoff.csv. `signoff run --release`
-compares with that record and runs every check again; it was run on
-neither configuration, so release 1.0 is not declared. The runs are in
-[runs/runs.rst](runs/runs.rst), the whole runs in
-[runs/r16_whole_signoff.rst](runs/r16_whole_signoff.rst).
+Slack in every mode and corner, electrical, routing, drc, lvs, gatesim,
+mutants and the constraint audits (sdc, clocks, constrained, exceptions)
+pass; only the static drop fails. **B0** is the ECO of run R15, built by
+`make b0` from R12's routed database; the frozen table, slack with 10 ps of
+hold uncertainty, grid, routing, drc, lvs and gatesim pass, and the drop
+and the data-net transition at 75 ps fail. B0's netlist is proved equal to
+A0's routed netlist and to the RTL, and its own checks pass. The records
+are [runs/r17_release.rst](runs/r17_release.rst) (the release runs) and
+[runs/r16_whole_signoff.rst](runs/r16_whole_signoff.rst) (the recorded
+whole runs); all runs are in [runs/runs.rst](runs/runs.rst).
 
 The following table gives each target against what was measured. Figures
-marked sign-off come from run R16.
+marked sign-off come from run R16 and again from R17's release runs, which
+read the same.
 
 | target | specification | A0 (R12) | B0 (R15) |
 |---|---|---|---|
@@ -85,12 +98,18 @@ revisions (`make handoff`); the B0 ECO with its equivalence proofs and
 disturbance check, setup and hold met under B0's constraints.
 
 What is open is listed in [signoff/pending](signoff/pending) with its
-figure: the static drop at the west queue macros (both revisions),
-clock-net slew (own check, A0's tree, which B0 keeps), the size against
-the estimate of 80,000 instances, and B0's data-net transition at 75 ps on
-four east inputs. The closure trials of each class are in
-[runs/r11_closure_trials.rst](runs/r11_closure_trials.rst) and, for B0's
-transition, [runs/b0_eco.rst](runs/b0_eco.rst).
+figure, and in the table of misses above: the static drop at the west
+queue macros (both revisions), clock-net slew (own check, A0's tree, which
+B0 keeps), the size against the estimate of 80,000 instances, and B0's
+data-net transition at 75 ps on four east inputs. The trials of each class
+are in [runs/r11_closure_trials.rst](runs/r11_closure_trials.rst),
+[runs/r19_queue_drop_trial.rst](runs/r19_queue_drop_trial.rst) (the drop),
+[runs/size_growth.rst](runs/size_growth.rst) (the size) and, for B0's
+transition, [runs/b0_eco.rst](runs/b0_eco.rst). The drop trial of R19 is
+the way on for the next A0: with the queue macros under both M7 straps, a
+macro grid over them and a VSS bump column at the west edge, sign-off's
+ir check gives 18.9 mV (3.006%) on VDD and 15.6 mV on VSS, but that layout
+misses setup by 13 ps and is not in A0.
 
 ## RTL freeze
 
@@ -121,9 +140,10 @@ and the hand-off report included. The B0 ECO itself (about 15 minutes) and
 its proofs do not fit CI's 30 minutes beside the flow, so `make signoff`
 runs them and CI does not. In a clean clone with an empty HOME, CI passed
 all 30 steps in 38 minutes at commit 3e2a3b6 and rebuilt R12's routed DEF
-byte for byte; later commits change the B0 ECO script and make's B0
-targets, which CI does not run, the sign-off script of `make signoff`, and
-documents, records and signoff/pending.
+byte for byte, and CI passed again on main at commit 391014b (34 minutes);
+later commits change the sign-off script of `make signoff` and the trial
+scripts of tools/trials, which CI does not run, and documents, records and
+signoff/pending.
 
 `make signoff` rebuilds both revisions from a clean checkout: A0 to GDS,
 the B0 ECO on A0's routed database, and the hand-off views of both. It
@@ -139,9 +159,11 @@ without it, the record check compares them with that file. With
 release bars, where every pending row counts as a failure, and the record
 check still compares with `runs/signoff.csv`. The sign-off
 command took 1 h 40 min on A0 and 1 h 36 min on B0 with `-j 10` (R16), and the
-own checks of A0 42 min beside it, so the whole target takes about 4 h:
-about 40 minutes of building and two sign-off runs. In this form it has
-not yet been run.
+own checks of A0 42 min beside it. From a clean checkout with
+`SIGNOFF_RELEASE=1` (R17) the target took 3 h 21 min: 14 minutes of
+building, 40 s of B0's proofs and disturbance count, and 1 h 32 min and
+1 h 24 min of sign-off, with the own checks (about 50 minutes) beside the
+first run. Without the option it takes about as long.
 
 | target | what it does |
 |---|---|
