@@ -47,7 +47,7 @@ The misses, each with its best figure, its cause and its attempts:
 | miss | best figure | cause | attempts (records in runs/) |
 |---|---|---|---|
 | static drop, A0 and B0 (ir) | 51.9 mV VDD, 62.4 mV VSS at u_invq.u_queue_lo, limit 18.9 mV (R16, R17) | each queue macro draws 7.08 mW through one M5 strap a supply; the low macro lies under a reserved M7 stripe; the first VSS bumps stand 24 um east of the west queue macros | bump map to every edge with 16 um pads (in A0: 69.0/63.8 to 51.9/62.4 mV); macro grid and wider M8/M9 (solver only, R11); queue macros under both M7 straps with a macro grid, and a west VSS bump column (R19: sign-off's ir check on that trial layout gives 18.9 mV VDD, 3.006% against 3%, and 15.6 mV VSS, but the layout misses setup by 13 ps; not in A0) |
-| clock-net slew, A0 (own check; B0 keeps the tree) | 52 of 27,659 pins over 60 ps at SS, worst 71.4 ps; 1 pin at TT and FF | first nets under clock gates, 120 to 210 um long, at the inputs of leaf buffers; the router draws wide rules at least width | nine trials: at most 60 um between tree cells, copied clock gates, wide rules on every tree net, on the 134 longest or on the 43 worst routed nets, buffers on long wires, a second driver placed two ways, and useful skew, which A0 keeps for setup (R11, Table 1) |
+| clock-net slew, A0 (own check; B0 keeps the tree) | 52 of 27,659 pins over 60 ps at SS, worst 71.4 ps; 1 pin at TT and FF | first nets under clock gates, 120 to 210 um long, at the inputs of leaf buffers; the router draws wide rules at minimum width on ASAP7 | nine trials: at most 60 um between tree cells, copied clock gates, wide rules on every tree net, on the 134 longest or on the 43 worst routed nets, buffers on long wires, a second driver placed two ways, and useful skew, which A0 keeps for setup (R11, Table 1) |
 | size, A0 | 174,705 instances with taps, 163,110 routed standard cells, against about 80,000 | the frozen RTL synthesizes to 92,675 cells at the smallest WALKERS, 104,270 instances at the floorplan before any repair | placer without its early buffers (R03); scan chains by clock gate (trial F, setup missed by 3.9 ps); three placement repair settings that trade slack for area (R18) |
 | data-net transition at 75 ps, B0 (electrical) | 8 pins over at SS (4 east axi_rdata inputs and their first cells), worst 81.8 ps; none at TT or FF (R16, R17) | about 8 of the 9.75 fF on those port nets is coupling where they cross the east snoop-tag macros side by side on M6; the constraints drive each input with a BUFx2; pins and macros are frozen | nine trials of the ECO's port nets at twice the spacing: 50 to 215 nets, on M6 alone, M5 to M7 or M2 to M7, with and without further passes; the stage keeps 50 nets on M2 to M7 (b0_eco.rst, Table 6) |
 
