@@ -20,11 +20,11 @@ set rules         [file join $platform_dir rcx_patterns.rules]
 # Hold is padded 2 ps past B0's uncertainty, because the nets are routed
 # again after the repair and their extracted values move by a few percent.
 # Only endpoints that miss get hold cells: padding every narrow endpoint
-# took 12,000 cells. Slew is repaired to the limit itself, since each
-# buffer that a margin adds costs setup, and the second round repairs what
-# routing moved over it.
+# took 12,000 cells. Slew is repaired 3% inside the limit: repaired to the
+# limit itself, one net read 75.03 ps in this extraction and 76.3 ps in
+# sign-off's (run R23).
 set eco_hold_margin      2
-set eco_slew_margin      0
+set eco_slew_margin      3
 set eco_cap_margin       0
 
 # The legalizer bounds each axis, so 3 um keeps most moves under the
@@ -63,12 +63,19 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+# The functional constraints take the reset ports off hold, as they are
+# asynchronous there; the test modes time each reset port to its
+# synchronizer's first stage with the same input delay, clock and
+# uncertainty, so that exception is lifted for the repair (run R23: -6.2 ps
+# at FF in shift and capture, ring_rst_n to u_ring_reset.stage[0]).
+set reset_ports {rst_n ring_rst_n}
 proc read_constraints {} {
-    global sdc_file eco_sdc
+    global sdc_file eco_sdc reset_ports
     set ::clock_tree_built 1
     read_sdc $sdc_file
     read_sdc $eco_sdc
     set_propagated_clock [all_clocks]
+    unset_path_exceptions -hold -from [get_ports $reset_ports]
 }
 
 # The test ports switch between modes: with their case analysis lifted,

@@ -2,10 +2,14 @@
 # repair.tcl: repair of the routed database on extracted wires
 # ----------------------------------------------------------------------
 
-# Two repairs of the routed layout, each routed and extracted again:
+# First the scan order at the synchronizers' first stages is mended and
+# routed; then two repairs of the routed layout, each routed and extracted
+# again:
 #   1. limits of the nets that case analysis holds constant (scan_en and
 #      test_mode), which sign-off judges as switching nets;
-#   2. setup, hold and limits in functional mode.
+#   2. setup, hold and limits in functional mode, with hold timed from the
+#      reset ports to their synchronizers' first stages as the test modes
+#      time it.
 # The clock tree is left as it is: a buffer in front of the far loads of
 # each clock net over 50 ps of slew moved those loads' clock arrival and
 # left setup at -64 ps (runs/ R08).
@@ -62,12 +66,213 @@ proc clock_slew_pins {limit} {
     return $found
 }
 
+# ----------------------------------------------------------------------
+# Scan order at the synchronizers' first stages
+# ----------------------------------------------------------------------
+
+# The scan stage stitches the chains by clock gate, and where a chain
+# passes to another clock a lockup latch takes the last register's output.
+# If that register is a synchronizer's first stage, the stage feeds the
+# latch beside its second stage, and the synchronizer is broken (sign-off
+# crossings check, run R22: scan_lockup_11_1 behind u_ring_reset.stage[0]).
+# Here such a stage trades places in its chain with the register before
+# it, on the routed layout: three pins change nets and only those nets are
+# routed again, so placement and clock tree stay as they are. Mending it
+# in the scan stage moved the placement and cost clock slew or setup
+# (R21, trials A7 to A9).
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { return NULL }
+    return [$iterm getNet]
+}
+
+# The port or cell that drives a net: {port name}, {inst object} or {}
+proc net_driver {net} {
+    if {$net eq "NULL"} { return {} }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return [list inst [$iterm getInst]] }
+    }
+    return {}
+}
+
+# Back from a net through buffers, delay cells and inverters to the port
+# or cell that starts it
+proc net_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [net_driver $net]
+        if {![llength $driver]} { return {} }
+        lassign $driver kind object
+        if {$kind eq "port"} { return $driver }
+        if {![regexp {^(BUF|INV|HB|CKINV)} [[$object getMaster] getName]]} { return $driver }
+        set net [pin_net $object A]
+    }
+    error "repair: net_source found no start within 32 cells"
+}
+
+# The clock port behind a register's clock pin, through the tree's
+# buffers and the clock gates
+proc clock_root {inst} {
+    set net [pin_net $inst CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {![llength $driver]} { return none }
+        lassign $driver kind object
+        if {$kind eq "port"} { return $object }
+        set master [[$object getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [pin_net $object CLK]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set net [pin_net $object A]
+        } else {
+            return [$object getName]
+        }
+    }
+    error "repair: clock_root of [$inst getName] found no port within 64 cells"
+}
+
+proc scan_register {inst} {
+    string match SDF* [[$inst getMaster] getName]
+}
+
+# A register whose data comes straight from a port or from a register of
+# another clock: a synchronizer's first stage, as the scan stage defines it
+proc first_stage {inst} {
+    set source [net_source [pin_net $inst D]]
+    if {![llength $source]} { return 0 }
+    lassign $source kind object
+    if {$kind eq "port"} { return 1 }
+    if {![scan_register $object]} { return 0 }
+    expr {[clock_root $object] ne [clock_root $inst]}
+}
+
+# Lockup latches and scan outputs whose chain source is a first stage
+proc first_stages_behind_lockups {} {
+    global lockup_master scan_out_port
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $lockup_master} continue
+        set source [net_source [pin_net $inst D]]
+        if {[lindex $source 0] ne "inst"} continue
+        set stage [lindex $source 1]
+        if {[scan_register $stage] && [first_stage $stage]} { lappend found [list $inst $stage] }
+    }
+    foreach bterm [$block getBTerms] {
+        if {![string match "${scan_out_port}\[*" [$bterm getName]]} continue
+        set source [net_source [$bterm getNet]]
+        if {[lindex $source 0] eq "inst" && [scan_register [lindex $source 1]]
+            && [first_stage [lindex $source 1]]} {
+            error "repair: [$bterm getName] ends on the first stage [[lindex $source 1] getName]"
+        }
+    }
+    return $found
+}
+
+proc reconnect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# The stage F takes the place of the register P before it in its chain:
+# before, A -> P -> B -> F -> C -> latch; after, A -> F -> C -> P -> B ->
+# latch, where A, B and C are the nets at P/SI, F/SI and the latch's D,
+# each with the hold cells that it had. F then feeds its second stage and
+# P's scan input alone.
+proc trade_places {latch stage} {
+    set net_b [pin_net $stage SI]
+    set net_c [pin_net $latch D]
+    set source [net_source $net_b]
+    if {[lindex $source 0] ne "inst" || ![scan_register [lindex $source 1]]} {
+        error "repair: no register before [$stage getName] in its chain"
+    }
+    set previous [lindex $source 1]
+    if {[clock_root $previous] ne [clock_root $stage] || [first_stage $previous]} {
+        error "repair: [$previous getName] before [$stage getName] is on another clock or a first stage"
+    }
+    if {[pin_net $previous CLK] ne [pin_net $stage CLK]} {
+        error "repair: [$previous getName] and [$stage getName] are on different clock nets"
+    }
+    set net_a [pin_net $previous SI]
+    reconnect $stage SI $net_a
+    reconnect $previous SI $net_c
+    reconnect $latch D $net_b
+    puts "repair: [$stage getName] trades places with [$previous getName] before [$latch getName]"
+    return [list $net_a $net_b $net_c]
+}
+
+proc route_changed_nets {nets label} {
+    global report_dir route_end_iteration
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set drc_report [file join $report_dir repair_${label}_drc.rpt]
+    file delete -force $drc_report
+    detailed_route -droute_end_iter $route_end_iteration -verbose 0 -output_drc $drc_report
+    if {![file exists $drc_report]} { close [open $drc_report w] }
+    set channel [open $drc_report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts "repair: $label, [llength $nets] nets routed again, router DRC violations $count"
+}
+
+# The reset ports are asynchronous in functional mode, and its constraints
+# take them off hold. In shift and capture test_mode bypasses the
+# synchronizers and the tester drives the resets in step with the clocks,
+# so the test modes time each reset port to its first stage for hold (run
+# R22: ring_rst_n to u_ring_reset.stage[0], -1.2 ps at FF). The port's
+# input delay, clock and uncertainty are the same in every mode, so with
+# that exception lifted the functional constraints time the same path.
+set reset_ports {rst_n ring_rst_n}
+proc time_reset_hold {} {
+    global reset_ports
+    unset_path_exceptions -hold -from [get_ports $reset_ports]
+}
+
+proc reset_hold_slack {} {
+    global fast_corner reset_ports
+    time_reset_hold
+    set paths [find_timing_paths -path_delay min -from [get_ports $reset_ports] -scenes $fast_corner \
+                   -group_path_count 100]
+    read_constraints
+    if {![llength $paths]} { error "repair: no hold path from the reset ports" }
+    tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
+}
+
 read_constraints
 extract
 report_stage_figures repair_first $start
 puts [format "repair: before repair, %d slew violations with the test ports free" [test_port_slew_count]]
 
+puts [format "repair: before repair, hold from the reset ports at FF %.2f ps" [reset_hold_slack]]
+
 remove_fillers
+
+# ----------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------
+
+set behind [first_stages_behind_lockups]
+puts "repair: [llength $behind] first stages behind lockup latches"
+if {[llength $behind]} {
+    global_route -start_incremental
+    set changed {}
+    foreach pair $behind { lappend changed {*}[trade_places {*}$pair] }
+    route_changed_nets [lsort -unique $changed] scan_order
+    set left [first_stages_behind_lockups]
+    if {[llength $left]} {
+        puts "repair: error, [llength $left] first stages still behind lockup latches"
+        exit 1
+    }
+    read_constraints
+    extract
+}
 
 # ----------------------------------------------------------------------
 # Round 1: limits on the test ports' nets
@@ -86,10 +291,12 @@ puts [format "repair: round 1, %d slew violations with the test ports free" [tes
 # Round 2: setup, hold and limits in functional mode
 # ----------------------------------------------------------------------
 
+time_reset_hold
 unset_dont_use $hold_cells
 repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
     -design_args [list -case_ports -slew_margin $repair_slew_margin -cap_margin $cap_margin]
 set_dont_use $hold_cells
+read_constraints
 
 # ----------------------------------------------------------------------
 # Fill, check and save
@@ -116,6 +323,8 @@ report_stage_figures repair $start
 puts [format "repair: after repair, %d slew violations with the test ports free" [test_port_slew_count]]
 set pins [clock_slew_pins 60]
 puts [format "repair: after repair, %d clock pins over 60 ps" [llength $pins]]
+puts [format "repair: after repair, hold from the reset ports at FF %.2f ps" [reset_hold_slack]]
+puts "repair: after repair, [llength [first_stages_behind_lockups]] first stages behind lockup latches"
 report_checks -path_delay max -scenes $slow_corner -group_path_count $report_paths -format end \
     > [file join $report_dir repair_endpoints.rpt]
 report_checks -path_delay max -scenes $slow_corner -group_path_count $report_paths -fields {fanout cap slew} \
