@@ -71,7 +71,11 @@ own_start=$SECONDS
   make own-checks FLOW_CPUS="$own_cpus" FLOW_THREADS="$own_threads" \
     > "$log_dir/own_checks.log" 2>&1 || a0=1
   make own-checks-b0 FLOW_CPUS="$own_cpus" FLOW_THREADS="$own_threads" \
-    > "$log_dir/own_checks_b0.log" 2>&1 || exit 1
+    > "$log_dir/own_checks_b0.log" 2>&1 || a0=1
+  # The early run on the placed layout, moved here from CI. It keeps the
+  # flow's own FLOW_CPUS, so that the placement stamp stays as built, and
+  # runs on the own checks' cores.
+  taskset -c "$own_cpus" make early JOBS="$own_threads" > "$log_dir/early.log" 2>&1
   exit $a0
 ) &
 own_pid=$!
@@ -101,6 +105,14 @@ else
   record own-checks FAIL $((SECONDS - own_start))
 fi
 grep -E "^(PASS|FAIL) " "$log_dir/own_checks.log" "$log_dir/own_checks_b0.log"
+
+# The early run ends SIGNOFF PARTIAL; it passes only with no failed check
+if grep -q "^SIGNOFF PARTIAL" "$log_dir/early.log" && ! grep -q "^FAIL " "$log_dir/early.log"; then
+  record early PASS 0
+else
+  record early FAIL 0
+fi
+grep -E "^(PASS|FAIL) |^SIGNOFF" "$log_dir/early.log"
 
 echo
 printf '%s\n' "${results[@]}"
