@@ -20,11 +20,14 @@ set rules         [file join $platform_dir rcx_patterns.rules]
 # Hold is padded 2 ps past B0's uncertainty, because the nets are routed
 # again after the repair and their extracted values move by a few percent.
 # Only endpoints that miss get hold cells: padding every narrow endpoint
-# took 12,000 cells. Slew is repaired 3% inside the limit: repaired to the
-# limit itself, one net read 75.03 ps in this extraction and 76.3 ps in
-# sign-off's (run R23).
+# took 12,000 cells. Slew is repaired 10% inside the limit. Repaired to
+# the limit itself, one net read 75.03 ps in this extraction and 76.3 ps
+# in sign-off's (run R23); repaired 3% inside it, the same pins read
+# 70.27 ps here and 76.33 ps in sign-off's, whose extraction loads their
+# driver, 53 um from them, 8% more (load_slew265974/Y: 69.6 against 75.3 ps,
+# run R25).
 set eco_hold_margin      2
-set eco_slew_margin      3
+set eco_slew_margin      10
 set eco_cap_margin       0
 
 # The legalizer bounds each axis, so 3 um keeps most moves under the
