@@ -260,8 +260,10 @@ passed. Table 1 lists the findings.
        FF (release 1.0: 11 ps later to 15 ps earlier). A0 timed under B0's
        constraints before the ECO fails no hold endpoint at 10 ps and 32 slew
        pins by the ECO's own count (132 instances, 0.08%, by the own check
-       against 1% allowed), and the ECO disturbs 0.28% of instances.
-       Hold cells at B0: 7,713 cells, 2.21% of cell area (own check).
+       against 1% allowed). The ECO of run R26, which repairs B0's slew 10%
+       inside its limit, disturbs 2.03% of instances (3,392 of 166,893).
+       Hold cells at B0: 8,045 cells, 2.31% of cell area (own check, run
+       R26).
    * - R14
      - A mutant that ties a macro gate's enable or test enable to 1 changes
        power only, since the macro's own enable still qualifies every access.
@@ -292,8 +294,10 @@ passed. Table 1 lists the findings.
        buffer 40 um from its pin fails). Release 1.0's layout fails it on
        322 of 1,049 ports; the new A0 passes with at most 14.1 um. A0 timed
        under B0's constraints has no port net over 75 ps (the ECO's first
-       figures, run R23), and B0's sign-off electrical check finds none over
-       75 ps (3 internal pins at 76.3 ps fail).
+       figures, run R23). B0's sign-off electrical check finds no pin over
+       75 ps on the ECO of run R26 (worst 69.0 ps, an internal net); with
+       less slew margin in the ECO, 3 internal pins at 76.3 ps had failed
+       (R23, R25).
    * - R16
      - Splitting a gate by region or replacing a walker-loop gate with a
        data-path enable edits the RTL or makes the netlist differ from it,

@@ -214,10 +214,10 @@ with these bumps as its only sources, so the chip's bump map must place a
 bump of the right supply, with a pad of at least 16 um, at each of them. The
 drop above M9, in the bumps and the package, adds to the block's and belongs
 to the chip's budget. The block drops at most 10.3 mV on VDD and 9.0 mV on
-VSS (sign-off run R22), at the intake queue macros on the west edge.
+VSS (sign-off runs R22 and R25), at the intake queue macros on the west edge.
 
-The block draws 96.0 mW at SS for the testbench's workload (sign-off run
-R22), 70.7 mW of it in its macros with their specified power, or 152 mA on
+The block draws 96.0 mW at SS for the testbench's workload (sign-off runs
+R22 and R25), 70.7 mW of it in its macros with their specified power, or 152 mA on
 each rail. The macros are clocked only in cycles that access them.
 
 8 Hand-off views
@@ -332,7 +332,7 @@ the LEF abstract leaves M7 open on them and only there.
 The bump positions are those of the specification, section 7.5, and the
 chip must place a bump of the right supply at each of them (section 7.3).
 The hand-off build measures no power. The sign-off command's power check
-on the A0 layout (run R22) gives 96.0 mW at SS for the testbench's
+on the A0 layout (runs R22 and R25) gives 96.0 mW at SS for the testbench's
 workload, with the macros' power as their Liberty and the specification
 state it (an estimate), and the drop check 10.3 mV on VDD and 9.0 mV on
 VSS with these bumps as the only sources, within the 18.9 mV limit.
@@ -351,14 +351,14 @@ B0 models therefore carry at most 75 ps as the transition limit of their
 input pins. Hold uncertainty is no part of a timing model, so the chip
 applies B0's 10 ps in its own constraints.
 
-The ECO adds 229 cells, resizes 243 and moves 2 of A0's 166,898 instances
-without fill and decap: 472 disturbed, 0.28%, with the largest move
-0.886 um (run R23). Macros, pins, the power grid, the clock tree and the
-scan order are A0's.
+The ECO adds 1,811 cells, resizes 1,570 and moves 37 of A0's 166,893
+instances without fill and decap: 3,392 disturbed, 2.03%, with the largest
+move 4.595 um (run R26, commit 653152c, ``make own-eco-disturbance``). Macros, pins, the power
+grid, the clock tree and the scan order are A0's.
 
 The figures of this section come from the build in ``build/handoff/b0``,
 whose database is named with its checksum in the source line of each table.
-That database is the ECO's result of run R23, and the tables are written
+That database is the ECO's result of run R26, and the tables are written
 again by ``make handoff-report-b0`` whenever the ECO changes it. The
 report reads the models at the conditions of section 9.1.
 

@@ -782,7 +782,7 @@ the sign-off configuration adds to every instance.
    ========================== ===== ============== ========= ============ ===========
 
 With the gates the block draws 29% under the 132 mW of the first estimate.
-The whole sign-off run on the A0 of release 1.1 (R22) reads 96.0 mW, the
+The whole sign-off runs on the A0 of release 1.1 (R22, R25) read 96.0 mW, the
 clock tree 1.9 mW more than in Table 16 for the copies of its gates
 (section 8.4).
 The specified macro power (52 mW) is now the largest part, and the cells
@@ -856,8 +856,8 @@ columns and a VSS bump column at the west edge (run R19) came within
 
 With the gated macro clocks the queue macros draw 0.6 to 2.2 mW each
 (Table 16), and the grid and bumps of section 7.5 are kept as they are.
-The sign-off drop check of the whole run R22, on the A0 of release 1.1 at
-96.0 mW, gives 10.3 mV on VDD (1.64%) and 9.0 mV on VSS (1.43%), both at
+The sign-off drop checks of the whole runs R22 and R25, on the A0 of release 1.1 at
+96.0 mW, give 10.3 mV on VDD (1.64%) and 9.0 mV on VSS (1.43%), both at
 u_intake.u_queue_lo, against 18.9 mV. That leaves 46% of the limit for the
 ECO, whose cells add little current, and for the drop of the level above.
 
@@ -924,8 +924,12 @@ other through a lockup latch. The scan chains are stitched by location after
 the first global placement: each chain serves one strip of registers, and
 within the strip the registers of one clock gate run together, in the order
 of their mean place along the chain's path. Release 1.1 has 1,061 chain
-links between two gates, where stitching by place alone had 13,068. The
-order is frozen for B0.
+links between two gates, where stitching by place alone had 13,068. No
+lockup latch or scan output takes a synchronizer's first stage, which would
+then feed more than its second stage: where the stitching leaves one so,
+the repair of the routed layout lets that stage trade places with the
+register before it on its clock (chain 11: the ring reset synchronizer's
+two stages). The order is frozen for B0.
 
 11 Verification
 ===============

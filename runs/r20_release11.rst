@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------
 
 =======================================================
-R20 to R22: gated macro clocks and a new A0 layout
+R20 to R25: gated macro clocks and a new A0 layout
 =======================================================
 
 1 Macro clock power (R20)
@@ -223,3 +223,183 @@ what sign-off reads. B0 had no whole sign-off run.
 
 The walker data-path enables of A3 and A4 were not taken to sign-off. No
 layout of A2 to A4 ran the sign-off command.
+
+6 Scan order and reset hold mended on the routed layout (R24)
+=============================================================
+
+Both misses of R22 were mended in the repair stage, on the routed
+database, so that placement, clock tree and every other net stay as in
+R21's A5 (commit 30239fc):
+
+* **Scan order.** Before its repair rounds the stage looks for a lockup
+  latch or scan output whose chain source is a synchronizer's first stage
+  (data straight from a port or from a register of another clock, as the
+  scan stage defines it). Such a stage trades places in its chain with the
+  register before it, which must be on the same clock net and no first
+  stage itself. Three pins change nets (the stage's and that register's
+  scan inputs and the latch's D), and only those three nets are routed
+  again. The stage then checks that no first stage is left behind a latch,
+  and exits with an error if one is.
+* **Reset hold.** The functional constraints take both reset ports off
+  hold, since they are asynchronous there; the test modes time each reset
+  port to its first stage with the same input delay, clock and uncertainty.
+  Round 2 lifts that exception (``unset_path_exceptions -hold -from``), so
+  the routed hold repair sees the path. The flow's extraction read the
+  path at -1.32 ps at FF before the repair, where sign-off had read -1.2 ps.
+  The B0 ECO lifts the same exception.
+* **B0 slew.** The ECO repairs slew 3% inside B0's 75 ps: repaired to the
+  limit itself, it had left one net at 75.03 ps in its own extraction,
+  which sign-off read at 76.3 ps (R23).
+
+.. code-block:: text
+
+   repair: before repair, hold from the reset ports at FF -0.94 ps
+   repair: 1 first stages behind lockup latches
+   repair: u_ring_reset.stage\[0\]$_DFF_P_ trades places with u_ring_reset.stage\[1\]$_DFF_P_ before scan_lockup_11_1
+   repair: scan_order, 3 nets routed again, router DRC violations 0
+   repair: after repair, 0 clock pins over 60 ps
+   repair: after repair, hold from the reset ports at FF 12.33 ps
+   repair: after repair, 0 first stages behind lockup latches
+
+The hold repair put one HB1xp67 delay cell before
+u_ring_reset.stage[0]/D. Setup stays +1.02 ps at SS, hold +11.14 ps at FF
+and the worst clock slew 56.7 ps (the flow's figures, as R21's A5). The
+repair stage took 194 s. The sign-off crossings check on this layout
+(``--only crossings``) passed 10 of 10 items in 411 s.
+
+The B0 ECO on it:
+
+.. code-block:: text
+
+   b0 eco: after, 0 hold endpoints and 0 slew pins failing in functional mode
+   b0 eco: after, 0 hold endpoints and 0 slew pins failing with the test ports free
+   b0 eco: 784 added, 560 resized, 5 moved of 166893 cells, largest move 4.595 um
+
+with setup +1.12 ps at SS and hold +7.57 ps at FF under B0's 10 ps of
+uncertainty. The slew margin costs cells: 1,344 added or resized against
+472 in R23, 0.81% of the cells against 0.28%, and the largest move is
+4.6 um against 0.9 um, all within the bounds (5%, 5 um).
+The own check counts 1,344 distinct disturbed cells (``make
+own-eco-disturbance``), where the ECO's own counts add up to 1,349; the
+difference was not traced. A0
+has 7,711 hold cells, 2.21% of cell area, and B0 7,958, 2.29% (own
+checks in R25).
+
+7 make signoff from a clean clone (R25)
+=======================================
+
+``SIGNOFF_RECORD=1 make signoff`` ran in a clean clone of commit 5f0ecec
+beside the project's other work folder, with an empty build folder. Its
+build rebuilt A0's repair DEF byte for byte as R24's (sha256 08cf7150...)
+in 21 minutes; B0 was proved equal to A0's routed netlist (14 s) and to
+the RTL (63 s). The whole run on A0 took 2 h 56 min (10,549 s), the
+constraint audits of func, shift and capture at SS 2 h 13 min of it, on
+one core each after the extraction; a CI run in another clean clone ran
+beside the audits for 30 minutes.
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 539 s
+   PASS  slack        54 of 54 items passed, 2910 s
+   PASS  electrical   19 of 19 items passed, 2900 s
+   PASS  ir           2 of 2 items passed, 3275 s
+         drop/VDD 1.6413 % (at most 3), 10.3 mV at u_intake.u_queue_lo.u_ram
+         drop/VSS 1.4265 % (at most 3), 8.99 mV at u_intake.u_queue_lo.u_ram
+   PASS  power        4 of 4 items passed, 2653 s  (96 mW, workload, func, SS)
+   PASS  sdc          33 of 33 items passed, 9988 s
+   PASS  routing      5 of 5 items passed, 10549 s
+   SIGNOFF PASS pwc: 28 passed; not applicable: frozen, antenna, rebuilt,
+         levels, faults, record
+
+Setup at SS is +9.5 ps in func, +4,595 ps in shift and +176 ps in capture;
+hold is +10.8 ps at FF in every mode (u_pool.g_walker[10].u_walker.next_q
+[73]), +27.0 ps at SS and +16.8 ps at TT. The reset path that R22 failed
+no longer limits hold in any mode. The record check wrote A0's 25 figures
+to runs/signoff.csv: against R22 only hold (from -0.001198 to +0.010805
+ns), power (96.0064 to 96.0041 mW), cell area and wire length moved.
+
+Every own check passed beside the run: reserved stripes, clock slew in
+three modes at three corners (worst 57.5 ps at SS), hold area, B0's share
+before the ECO (132 instances against 1,669), floorplan with port reach
+(worst 14.1 um), scan shift through all 16 chains of the final netlist,
+four-state reset and Vt mix (SLVT 19.55%); on B0's DEF reserved stripes,
+hold area (2.29%) and Vt mix (19.44%).
+
+The whole run on B0 (the ECO of R24, 3% slew margin) started at once
+after A0's. It was stopped at 3,981 s, during its constraint audits, so
+that the session could land with a B0 of more slew margin judged; by then
+21 checks had passed and one had failed:
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 522 s
+   PASS  frozen       6 of 6 items passed, 1073 s
+   PASS  lvs          7 of 7 items passed, 1484 s
+   PASS  gatesim      24 of 24 items passed, 2181 s
+   PASS  power        4 of 4 items passed, 2672 s
+   FAIL  electrical   16 of 19 items passed, 2935 s
+         fail slew/func/SS: 3 pins over; worst _142669_/A3 0.07633 ns (at most 0.075),
+         _142669_/A2 0.07633 ns (at most 0.075)
+   PASS  slack        54 of 54 items passed, 2948 s
+   PASS  ir           2 of 2 items passed, 3320 s
+
+(and lock, placement, size, bench, design, structure, grid, coverage,
+mutants, equiv, rtl, macros, parasitics and corners). Its slew report
+gives ``load_slew265974/Y`` at 75.28 ps and the two input pins of
+_142669_ at 76.33 ps, the same pins as in R23. The ECO's own extraction of
+that B0 reads 70.27 ps at those pins and 69.60 ps at the driver's output:
+sign-off's extraction loads the driver, a BUFx2 whose load stands about
+53 um away, 8% more, beyond the ECO's 3% margin. The record check wrote
+A0's figures only; B0's rows in runs/signoff.csv are still R16's.
+
+``make signoff`` ended with its summary:
+
+.. code-block:: text
+
+   build          PASS   1273 s
+   b0-checks      PASS     98 s
+   signoff pwc    PASS  10568 s
+   signoff pwc_b0 FAIL   3981 s
+   own-checks     PASS  14549 s
+
+8 B0 with 10% slew margin (R26)
+===============================
+
+Commit 653152c sets the ECO's slew margin to 10%. ``make b0`` on R24's A0:
+
+.. code-block:: text
+
+   b0 eco: after, 0 hold endpoints and 0 slew pins failing in functional mode
+   b0 eco: 1811 added, 1570 resized, 37 moved of 166893 cells, largest move 4.595 um
+   PASS eco_disturbance: 3392 cells disturbed, 2.03% of 166893, largest move 4.595 um;
+        macros, pins and special wiring unchanged
+
+Setup is +0.77 ps at SS and hold +7.50 ps at FF by the ECO's figures. B0
+is proved equal to A0's routed netlist and to the RTL (``make
+b0-equivalence``), and its own checks pass: reserved stripes, 8,045 hold
+cells (2.31% of cell area), SLVT 19.25%. The sign-off command ran in parts
+on it (``signoff run signoff/pwc_b0.toml --only
+frozen,electrical,slack,lvs,drc -j 12``):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 743 s
+   PASS  lvs          7 of 7 items passed, 1225 s
+   PASS  drc          3 of 3 items passed, 2781 s
+   PASS  electrical   19 of 19 items passed, 2787 s
+         slew/func/SS 0 pins over; worst hold383076/A 0.06901 ns (at most 0.075)
+   PASS  slack        54 of 54 items passed, 2794 s
+         setup/func/SS 0.009178 ns; hold/func/FF 0.007391 ns (the same in
+         shift and capture); setup/shift/SS 4.5949 ns; setup/capture/SS 0.17563 ns
+   SIGNOFF PARTIAL pwc_b0 (not signed off): 5 passed
+
+The pins of R25 are no longer over the limit, and no other pin is: the
+worst data-net slew is 69.0 ps at SS. The other checks were not run on
+this B0, and it had no whole run: crossings, power, ir, gatesim, equiv and
+the rest passed in R25 on the ECO with 3% margin, which differs from this
+one only in the ECO's buffers and sizes. A whole run with ``--record`` on
+this B0, and the ``--release`` runs of both configurations, are still to
+be made; release 1.1 is not declared.
+
+
+

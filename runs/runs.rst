@@ -42,6 +42,11 @@ macros included. Overflow and DRC count only once routing runs.
    R21   96c5f19  repair      16         +1.02     0         +11.14 FF 0      0     64,195     166,898
    R22   96c5f19  sign-off A0 16         +9.5      0         -1.2 sh   0      0     64,195     166,898
    R23   96c5f19  B0 ECO      16         +1.12     0         +6.14 FF  0      0     n/a        167,127
+   R24   30239fc  repair      16         +1.02     0         +11.14 FF 0      0     64,195     166,893
+   R24   30239fc  B0 ECO      16         +1.12     0         +7.57 FF  0      0     n/a        167,677
+   R25   5f0ecec  sign-off A0 16         +9.5      0         +10.8 FF  0      0     64,195     166,893
+   R25   5f0ecec  sign-off B0 16         passes    0         passes    0      n/a   n/a        167,677
+   R26   653152c  B0 ECO      16         +0.77     0         +7.50 FF  0      0     n/a        168,704
    ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
 
 R20 to R23 are recorded in r20_release11.rst: R20 the sign-off power
@@ -49,7 +54,15 @@ check before and after the macro clock gates (its row gives the flow's
 figures of the first layout with the gates, A1), R21 the layout trials A1
 to A9 and the chosen A0 (A5, the flow's figures), R22 the whole sign-off
 run on that A0 (hold in the test modes at FF, -1.2 ps, is its only timing
-miss) and R23 the B0 ECO on it (the flow's figures).
+miss) and R23 the B0 ECO on it (the flow's figures). R24 is that A0 with
+the scan order at the ring reset synchronizer and the reset ports' hold
+mended in the repair of the routed layout, and the B0 ECO on it (the
+flow's figures); R25 is ``make signoff SIGNOFF_RECORD=1`` from a clean
+clone of 5f0ecec, which rebuilt R24, with the whole sign-off run on each
+revision (sections 6 and 7 of that record; the run on B0 was stopped
+after 21 checks, with electrical failed, so its row gives only that slack
+passed). R26 is the B0 ECO with 10% slew margin on R24's A0 (the flow's
+figures), with parts of the sign-off command run on it (section 8).
 
 R11 (trials on clock slew, the router markers and the drop, each in a
 build folder of its own) is recorded in r11_closure_trials.rst. R17 (make
