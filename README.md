@@ -28,9 +28,9 @@ with an empty build folder, rebuilt both revisions and gave SIGNOFF PASS
 for `signoff/pwc.toml` (run R25), and every own check of A0 and of B0
 passed beside it. **B0 is not signed off**: its whole run in the same
 `make signoff` failed the electrical check on 3 pins at 76.33 ps and was
-stopped after 21 checks had passed, in its constraint audits, to judge
-a B0 with more margin in their place: the ECO now repairs slew with more margin (commit 653152c), and that B0
-had only parts of the sign-off command run on it (R26, below). Release 1.1 is
+stopped in its constraint audits after 21 checks had passed. The ECO now
+repairs slew with more margin (commit 653152c), and that B0 had only
+parts of the sign-off command run on it (R26, below). Release 1.1 is
 not declared: the `--release` runs of both configurations have not been
 made. A0's figures come from the flow of commit 30239fc (5f0ecec changes
 the pending rows only; d252fe7 changes CI and make signoff's early step),
