@@ -196,8 +196,8 @@ check still compares with `runs/signoff.csv`. In R25 (clean clone of
 5f0ecec) the build took 21 minutes, B0's proofs and disturbance count
 2 minutes, and the whole run on A0 2 h 56 min, most of it the constraint
 audits of the three modes, which run on one core each for about 2 h 15 min
-after the extraction; the run on B0 takes as long, so the target takes
-about 6 h 40 min.
+after the extraction. The run on B0 was not run to its end; if it takes
+as long as A0's, the target takes about 6 h 40 min.
 
 | target | what it does |
 |---|---|
