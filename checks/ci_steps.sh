@@ -63,7 +63,7 @@ layout_line() {
 
 function_line() {
   local s="step function"
-  $s function signoff run signoff/pwc.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function
+  $s function signoff run signoff/pwc.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
   $s reset_x make check-reset-x
   $s reset_x_case make check-reset-x-case
   $s random_start make check-random-start

@@ -158,7 +158,7 @@ from a report, a review finding or a failing test.
 
 The test command is `make ci`, which `.ci/run` calls. It runs two lines
 of steps side by side, each on cores of its own. The function line runs
-the sign-off command's lock, design, bench and mutant checks, a four-state
+the sign-off command's lock, design, bench, coverage and mutant checks, a four-state
 reset run and random-start runs of the RTL, and the four proofs of `make
 formal`. The layout line runs the flow at full size through detailed
 routing and the repair of the routed database, and the project's own
