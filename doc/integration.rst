@@ -39,7 +39,9 @@ field is for information and changes nothing.
           enable or bank disables,
           a parity error
    2      the end of a core reset   drop every translation and reissue every
-                                    request that has no completion
+                                    request that it sent before the kind 2
+                                    first became valid at tlb_inv and for
+                                    which it has no completion
    ====== ========================= ============================================
 
 The line and level fields of kind 0 name the killed copy for software and
@@ -56,9 +58,10 @@ tables.
 
 The IOTLB is not reset with the block. After a core reset the first transfer
 at ``tlb_inv`` is an invalidation of kind 2, and requests outstanding at the
-reset are never completed. The IOTLB reissues them after that invalidation,
-and ``tlb_req_ready`` stays low until the block has fetched its registers
-and queued it.
+reset are never completed. ``tlb_req_ready`` is 0 at every ``clk`` edge up
+to and including the first at which the kind 2 is valid at ``tlb_inv``.
+Requests accepted after that edge are completed even when the IOTLB takes
+the kind 2 later, and must not be reissued.
 
 3 Fabric side
 =============

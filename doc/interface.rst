@@ -155,8 +155,8 @@ stitched after synthesis, so in the RTL ``scan_out`` is 0.
 On kind 0 the IOTLB must drop every translation of the domain. The line and
 level fields are information for software and need not narrow the range
 (section 7.6). On kind 1 it drops every translation. On kind 2 it drops every
-translation and reissues every request that it has sent and for which it has
-no completion.
+translation and reissues every request that it sent before the kind 2 first
+became valid at ``tlb_inv`` and for which it has no completion.
 
 4.4 Snoop and response
 ----------------------
@@ -227,7 +227,8 @@ neither read nor write is checked for presence only.
 
 A read answered with ``axi_rresp`` 2 or 3 is not cached. The first walk that
 then looks the line up ends with status 3, with the level of the line. Every
-other walk that waited for the read reads the line again.
+other walk that waited for the read reads the line again. A snoop of the line
+or a flush may discard the error, and the line is then read again.
 
 6 Registers
 ===========
@@ -257,16 +258,16 @@ A read or write frame with hop not 0 leaves with hop decreased by one. A read
 or write frame with hop 0 is taken by this node: it leaves as a response
 frame with op 2 or 3, hop 0 and the same address. The data of a read
 response is the register's value, and the data of a write response repeats
-the written data. Response frames and idle flits pass unchanged. While
-``ring_rst_n`` is low, from the third ``ring_clk`` edge after it falls
-until the second edge after it rises, ``ring_data_out`` is 0 and the node
-drops what arrives.
+the written data. Response frames and idle flits pass unchanged. From the
+third ``ring_clk`` edge after ``ring_rst_n`` falls up to and including the
+second edge after it rises, ``ring_data_out`` is 0 and the node drops what
+arrives.
 
 6.2 Register map
 ----------------
 
 The registers are listed in Table 10. Unlisted addresses read 0 and ignore
-writes.
+writes. Bits that Table 10 does not list read 0 and ignore writes.
 
 .. table:: Table 10. Registers
 
@@ -277,10 +278,12 @@ writes.
                                    [2] parity inject, write 1 (reads 0)
    0x01    BANKDIS  RW     0x0000  [3:0] bank disabled
    0x02    PERR     RO/W1C 0x0000  [15] logged; [14] overflow; [13:12] bank;
-                                   [11:6] set; [5:4] way; write 1 to [15] clears
+                                   [11:6] set; [5:4] way; writing 1 to [15]
+                                   clears the register
    0x03    ID       RO     0x5001  block code 0x50, version 0x01
    0x04    STATUS   RO     0x0000  [0] the core applies the present CTRL and
-                                   BANKDIS
+                                   BANKDIS. During a core reset it keeps the
+                                   value of the last handshake.
    ======= ======== ====== ======= ==============================================
 
 Enable 0 stops the intake: ``tlb_req_ready`` stays 0, and walks already
@@ -317,6 +320,9 @@ Any change of enable or BANKDIS is applied with walks held. The block stops
 presenting lookups, holds ``snp_req_ready`` at 0, waits until its pipelines are empty, then
 performs a flush (section 6.2) and applies the new values, and only then
 resumes. A write that leaves the values as they were changes nothing.
+The core applies the values that a handshake carries, so a change undone
+before it is carried is not applied, and changes carried together are
+applied as one.
 
 7 Ordering and outcomes
 =======================
@@ -324,12 +330,12 @@ resumes. A write that leaves the values as they were changes nothing.
 7.1 Requests and completions
 ----------------------------
 
-The block accepts up to 64 requests ahead of the walkers. Every accepted
-request gets exactly one completion, except after a core reset (section 8).
-Completions may leave in any order. A completion is computed from a single
-walk that read each of its four entries, from memory or the cache, at a time
-when no snoop of that line had been accepted ahead of it and left unanswered
-with an older value.
+Up to 99 + 2 x WALKERS accepted requests can be without completion. Every
+accepted request gets exactly one completion, except after a core reset
+(section 8). Completions may leave in any order. A completion is computed
+from a single walk that read each of its four entries, from memory or the
+cache, at a time when no snoop of that line had been accepted ahead of it and
+left unanswered with an older value.
 
 7.2 Completions and invalidations
 ---------------------------------
@@ -355,8 +361,8 @@ response is valid only after these invalidations have all been accepted at
 * every invalidation of a copy of the snoop's line that was killed before
   the snoop was accepted, for example by a replacement.
 
-While a snoop of a line waits for its response to be accepted, the block
-presents no new AXI read of that line from the second ``clk`` edge after the
+While a snoop of a line waits for its response to be accepted, no AXI read
+of that line is first valid at the second or a later ``clk`` edge after the
 snoop is accepted. A read presented earlier may still transfer; its data is
 then dropped and the line is read again. The fabric must return, for every read
 issued after a snoop response, the data written by that snoop's host write.
@@ -424,8 +430,9 @@ not reset with the block.
 After the reset the block fetches the ring registers through the crossing.
 It then queues one invalidation of kind 2 with cause 3 as the first
 transfer at ``tlb_inv``, opens ``snp_req_ready``, and opens
-``tlb_req_ready`` if CTRL.enable is 1. No AXI read is issued before the
-fetch completes.
+``tlb_req_ready`` if CTRL.enable is 1. ``tlb_req_ready`` is 0 at every
+``clk`` edge up to and including the first at which the kind 2 is valid at
+``tlb_inv``. No AXI read is issued before the fetch completes.
 
 8.2 Ring reset
 --------------

@@ -202,10 +202,12 @@ line address, domain and level.
    presented at ``tlb_inv`` only after that completion has been accepted at
    ``tlb_cpl``. A walker whose copy is killed before its completion leaves
    restarts instead.
-9. A snoop response is sent only after two sets of invalidations have been
-   accepted at ``tlb_inv``: those that the snoop caused, and every
-   invalidation queued or pending when the snoop is compared, whatever its
-   cause, the invalidations of a flush and of a core reset included.
+9. A snoop response is sent only after these invalidations have been
+   accepted at ``tlb_inv``: those that the snoop caused, every invalidation
+   written to the invalidation queue before the snoop's marker (the kill
+   queue entry that every snoop writes), whatever its cause, and those of
+   every kill of its own line pending at the compare. Kills of other lines
+   that are still in other banks' kill queues are not waited for.
    Responses keep the order of their snoops. A bank accepts a lookup or a
    snoop only while its kill queue can hold the kill that it may cause, and
    a kill leaves the kill queue only while the invalidation queue can hold
