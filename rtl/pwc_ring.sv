@@ -62,7 +62,6 @@ module pwc_ring
   logic        request_enable;
   logic [3:0]  request_bankdis;
   logic        request_flush;
-  logic        request_clear;
   logic        request_settled;
 
   // Crossing: answer data to the clk side, stable while acknowledge is 1
@@ -71,19 +70,16 @@ module pwc_ring
   logic [3:0]  answer_bankdis;
   logic        answer_flush;
   logic        answer_inject;
-  logic        answer_clear;
   logic        answer_fresh;
 
   // Registers and their state on the ring side
   logic        ctrl_enable;
   logic [3:0]  bankdis;
-  logic [15:0] perr_copy;
+  logic [15:0] perr;
   logic        flush_toggle;
   logic        flush_carried;
   logic        inject_toggle;
   logic        inject_carried;
-  logic        clear_toggle;
-  logic        clear_carried;
   logic        fresh;
   logic        have_copy;
   logic        copy_enable;
@@ -141,7 +137,7 @@ module pwc_ring
     case (data_addr)
       ADDR_CTRL:    read_value[0]   = ctrl_enable;
       ADDR_BANKDIS: read_value[3:0] = bankdis;
-      ADDR_PERR:    read_value      = perr_copy;
+      ADDR_PERR:    read_value      = perr;
       ADDR_ID:      read_value      = ID_VALUE;
       ADDR_STATUS:  read_value[0]   = status;
       default:      read_value      = '0;
@@ -193,7 +189,6 @@ module pwc_ring
       answer_bankdis <= bankdis;
       answer_flush   <= flush_toggle;
       answer_inject  <= inject_toggle;
-      answer_clear   <= clear_toggle;
       answer_fresh   <= fresh;
     end
   end
@@ -220,13 +215,10 @@ module pwc_ring
       flush_carried  <= 1'b0;
       inject_toggle  <= 1'b0;
       inject_carried <= 1'b0;
-      clear_toggle   <= 1'b0;
-      clear_carried  <= 1'b0;
     end else begin
       if (snapshot) begin
         flush_carried  <= flush_toggle;
         inject_carried <= inject_toggle;
-        clear_carried  <= clear_toggle;
       end
       if (write_now && data_addr == ADDR_CTRL) begin
         ctrl_enable <= write_data[0];
@@ -240,14 +232,10 @@ module pwc_ring
       if (write_now && data_addr == ADDR_BANKDIS) begin
         bankdis <= write_data[3:0];
       end
-      if (write_now && data_addr == ADDR_PERR && write_data[15] && clear_toggle == clear_carried) begin
-        clear_toggle <= !clear_toggle;
-      end
     end
   end
 
-  // Copy of the clk side state for PERR and STATUS. The PERR copy is taken
-  // only once the clk side has applied the last clear.
+  // Copy of the clk side state for STATUS
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       have_copy    <= 1'b0;
@@ -255,21 +243,35 @@ module pwc_ring
       copy_bankdis <= '0;
       copy_flush   <= 1'b0;
       copy_settled <= 1'b0;
-      perr_copy    <= '0;
+    end else if (snapshot) begin
+      have_copy    <= 1'b1;
+      copy_enable  <= request_enable;
+      copy_bankdis <= request_bankdis;
+      copy_flush   <= request_flush;
+      copy_settled <= request_settled;
+    end
+  end
+
+  // Parity error log. The first report after a ring reset may hold errors
+  // from before it and is dropped, and a report that meets a clear
+  // survives it, since the clearing read cannot have seen it.
+  logic        perr_clear;
+  logic        perr_report;
+  logic [15:0] perr_base;
+  logic [15:0] perr_merged;
+
+  assign perr_clear  = write_now && data_addr == ADDR_PERR && write_data[15];
+  assign perr_report = snapshot && !fresh;
+  assign perr_base   = perr_clear ? '0 : perr;
+  assign perr_merged = perr_base[15] ? (perr_base | {1'b0, request_perr[15], 14'b0}) : request_perr;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      perr <= '0;
+    end else if (perr_report) begin
+      perr <= perr_merged;
     end else begin
-      if (snapshot) begin
-        have_copy    <= 1'b1;
-        copy_enable  <= request_enable;
-        copy_bankdis <= request_bankdis;
-        copy_flush   <= request_flush;
-        copy_settled <= request_settled;
-        if (request_clear == clear_toggle) begin
-          perr_copy <= request_perr;
-        end
-      end
-      if (write_now && data_addr == ADDR_PERR && write_data[15]) begin
-        perr_copy <= '0;
-      end
+      perr <= perr_base;
     end
   end
 
@@ -301,14 +303,13 @@ module pwc_ring
   logic [3:0]      got_bankdis;
   logic            seen_flush;
   logic            seen_inject;
-  logic            seen_clear;
   logic            flush_wanted;
 
   // Applied and target values
   logic [3:0]      bankdis_applied;
   logic            target_enable;
   logic [3:0]      target_bankdis;
-  logic [15:0]     perr;
+  logic [15:0]     perr_pending;
   logic            running;
   logic            settled;
   logic            change;
@@ -316,7 +317,6 @@ module pwc_ring
   // Events of one answer, against toggles of 0 after a ring reset
   logic            flush_event;
   logic            inject_event;
-  logic            clear_event;
 
   pwc_sync u_acknowledge_sync (
     .clk (clk),
@@ -330,7 +330,6 @@ module pwc_ring
 
   assign flush_event  = answer && (answer_flush  != (answer_fresh ? 1'b0 : seen_flush));
   assign inject_event = answer && (answer_inject != (answer_fresh ? 1'b0 : seen_inject));
-  assign clear_event  = answer && (answer_clear  != (answer_fresh ? 1'b0 : seen_clear));
 
   assign running = (state == S_RUN) || (state == S_HOLD) || (state == S_FLUSH) || (state == S_RELEASE);
   assign settled = (state == S_RUN) && !flush_wanted && (got_enable == cfg_enable) && (got_bankdis == bankdis_applied);
@@ -351,11 +350,10 @@ module pwc_ring
   // the ring side may sample it.
   always_ff @(posedge clk) begin
     if (raise) begin
-      request_perr    <= perr;
+      request_perr    <= perr_pending;
       request_enable  <= cfg_enable;
       request_bankdis <= bankdis_applied;
       request_flush   <= seen_flush;
-      request_clear   <= seen_clear;
       request_settled <= settled;
     end
   end
@@ -367,13 +365,11 @@ module pwc_ring
       got_bankdis <= '0;
       seen_flush  <= 1'b0;
       seen_inject <= 1'b0;
-      seen_clear  <= 1'b0;
     end else if (answer) begin
       got_enable  <= answer_enable;
       got_bankdis <= answer_bankdis;
       seen_flush  <= answer_flush;
       seen_inject <= answer_inject;
-      seen_clear  <= answer_clear;
     end
   end
 
@@ -503,8 +499,10 @@ module pwc_ring
     end
   end
 
-  // Parity error log
-  logic [15:0] perr_base;
+  // Parity errors not yet reported, moved into the request at each raise.
+  // The first answer after a ring reset drops them, since they may predate
+  // that reset.
+  logic [15:0] perr_kept;
   logic [1:0]  perr_bank;
   logic [2:0]  perr_count;
 
@@ -519,19 +517,19 @@ module pwc_ring
     end
   end
 
-  assign perr_base = (clear_event && state != S_FETCH) ? '0 : perr;
+  assign perr_kept = (raise || (answer && answer_fresh)) ? '0 : perr_pending;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      perr <= '0;
+      perr_pending <= '0;
     end else if (perr_valid != '0) begin
-      if (!perr_base[15]) begin
-        perr <= {1'b1, perr_count > 3'd1, perr_bank, perr_set[perr_bank], perr_way[perr_bank], 4'b0000};
+      if (!perr_kept[15]) begin
+        perr_pending <= {1'b1, perr_count > 3'd1, perr_bank, perr_set[perr_bank], perr_way[perr_bank], 4'b0000};
       end else begin
-        perr <= perr_base | 16'h4000;
+        perr_pending <= perr_kept | 16'h4000;
       end
     end else begin
-      perr <= perr_base;
+      perr_pending <= perr_kept;
     end
   end
 

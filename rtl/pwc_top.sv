@@ -53,6 +53,7 @@ module pwc_top
   logic rst_ports;
   logic rst_core;
   logic ring_rst;
+  logic fill_arvalid;
 
   // Ring and sequencer
   logic            cfg_enable;
@@ -169,6 +170,11 @@ module pwc_top
     .rst_ports (ring_rst),
     .rst_core  ()
   );
+
+  // The AXI slave takes rst_n as its own reset, so the read address valid
+  // is gated with the raw pin and is low from the moment rst_n falls. The
+  // register behind it clears only after the synchronizer.
+  assign axi_arvalid = fill_arvalid & rst_n;
 
   // ====================================================================
   // Register ring
@@ -484,7 +490,7 @@ module pwc_top
     .pending_la      (pending_la),
     .snoop_take      (snoop_take),
     .snoop_take_la   (snp_req_data[LA_W-1:0]),
-    .axi_arvalid     (axi_arvalid),
+    .axi_arvalid     (fill_arvalid),
     .axi_arready     (axi_arready),
     .axi_araddr      (axi_araddr),
     .axi_arid        (axi_arid),
