@@ -54,12 +54,12 @@ set_input_delay {*}$ring_clock -min 0    [get_ports ring_rst_n]
 # crossings of the ring node into D pins carry nothing in this mode and
 # their hold across the two clocks is not a real check. The lists name the
 # crossings' destination registers on each side, so that no path inside
-# one clock is cut; the cell suffix keeps perr apart from perr_copy.
+# one clock is cut.
 # The first stages of the two handshake synchronizers are crossing
 # destinations too: acknowledge comes from ring_clk, request from clk.
 set_false_path -hold -from [get_clocks ring_clk] \
     -to [get_pins {u_ring.got_*/D u_ring.seen_*/D u_ring.bankdis_applied*/D u_ring.cfg_enable*/D
-                   u_ring.flush_wanted*/D u_ring.inject_pending*/D u_ring.perr*$_SDFF_PP0_/D
+                   u_ring.flush_wanted*/D u_ring.inject_pending*/D u_ring.perr_pending*/D
                    u_ring.u_acknowledge_sync.first*/D}]
 set_false_path -hold -from [get_clocks clk] \
-    -to [get_pins {u_ring.copy_*/D u_ring.perr_copy*/D u_ring.u_request_sync.first*/D}]
+    -to [get_pins {u_ring.copy_*/D u_ring.perr_log*/D u_ring.u_request_sync.first*/D}]

@@ -222,9 +222,12 @@ passed. Table 1 lists the findings.
      - serious
      - Assertion is synchronized too, port registers clear one cycle before
        the logic behind them, and the minimum reset lengths count these
-       cycles (section 3).
+       cycles (section 3). The AXI read address valid is the exception,
+       gated by the raw ``rst_n``, since its slave shares that reset.
      - ``+test=core_reset``, ``rst_n`` falling in each cycle of a request and
        a completion handshake. Four-state reset check. The bench runs pass at commit 658b27c; the four-state reset check is planned.
+       ``+test=core_reset`` also checks ``axi_arvalid`` low at every ``clk``
+       edge with ``rst_n`` low (planned).
    * - S5
      - The oldest walk read line L in one domain. Replacements of L's copies
        in other domains each restarted it, because the kill matched on the

@@ -86,7 +86,11 @@ the old line can then stay cached.
 
 ``rst_n`` is the ARESETn of the AXI4 port and also resets the snoop port.
 Reads and snoops outstanding at a core reset are not answered after it on
-either side, so the fabric must drop them with the same reset.
+either side, so the fabric must drop them with the same reset. ``axi_arvalid``
+is 0 from the moment ``rst_n`` falls, as the AMBA AXI and ACE Protocol
+Specification, section A3.1.2, requires of a master in reset, and stays 0
+until the block has fetched its registers after the reset. The other outputs
+clear at the third ``clk`` edge after ``rst_n`` falls.
 
 The AXI4 read master uses the attributes of Table 2.
 
@@ -132,7 +136,9 @@ other. ``clk`` must run while ``rst_n`` is low, because both edges of the
 core reset pass a synchronizer on ``clk``. The minimum lengths of ``rst_n``
 and ``ring_rst_n``, and the outcome of each reset alone and of both, are
 given in the interface specification, section 8. The resets may be asserted
-and released in any order.
+and released in any order. PERR is reset by ``ring_rst_n`` alone, so software
+still finds an error logged before a core reset, while a ring reset clears
+the log.
 
 The block is closed against the port budgets of Table 3, with a BUFx2
 driving each input other than the clocks, a BUFx8 driving ``clk`` and

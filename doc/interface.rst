@@ -23,8 +23,10 @@ where this document gives no cycle count.
 
 All handshakes are valid/ready. A transfer takes place at a rising edge of
 its clock where both valid and ready are 1. Once valid is 1 it stays 1, with
-its data unchanged, until the transfer. Ready may change at any time. Every
-output is driven from a register, with at most buffers between.
+its data unchanged, until the transfer or a core reset (section 8.1). Ready
+may change at any time. Every output is driven from a register, with at most
+buffers between, except ``axi_arvalid``, which also passes one gate with
+``rst_n``.
 
 2 Parameters
 ============
@@ -279,7 +281,8 @@ writes. Bits that Table 10 does not list read 0 and ignore writes.
    0x01    BANKDIS  RW     0x0000  [3:0] bank disabled
    0x02    PERR     RO/W1C 0x0000  [15] logged; [14] overflow; [13:12] bank;
                                    [11:6] set; [5:4] way; writing 1 to [15]
-                                   clears the register
+                                   clears the register. Reset by
+                                   ``ring_rst_n`` alone.
    0x03    ID       RO     0x5001  block code 0x50, version 0x01
    0x04    STATUS   RO     0x0000  [0] the core applies the present CTRL and
                                    BANKDIS. During a core reset it keeps the
@@ -293,10 +296,14 @@ A flush kills every cached line, cancels every fill in flight, restarts every
 walk and queues one invalidation of kind 1 with cause 3.
 
 Parity inject makes the next line installed, in any bank, carry a wrong
-lookup-tag parity. The first lookup that reads that set then finds the
-error: the way is killed, every walk restarts, one invalidation of kind 1
-with cause 2 is queued, and PERR logs the bank, set and way. A second error
-while PERR[15] is set only sets PERR[14].
+lookup-tag parity. The first lookup that reads that set then finds the error:
+the way is killed, every walk restarts, one invalidation of kind 1 with cause
+2 is queued, and PERR logs the bank, set and way (the lower-numbered bank when
+two are found in one cycle). A second error while PERR[15] is 1 only sets
+PERR[14] and keeps the first error's fields, also when both errors reach PERR
+with the same handshake (section 6.4). A write of 1 to PERR[15] clears the
+register at once, and an error that reaches PERR in the same ``ring_clk``
+cycle is kept.
 
 6.3 Bank remap
 --------------
@@ -309,12 +316,15 @@ answered with 0 (no line can be cached).
 6.4 Crossing and configuration changes
 --------------------------------------
 
-CTRL, BANKDIS and PERR cross between ``ring_clk`` and ``clk`` through a
-handshake that the core side repeats continuously. A ring write takes effect
-in the core at most 64 ``clk`` plus 16 ``ring_clk`` cycles after its write
-response leaves the node, while ``tlb_inv`` and ``tlb_cpl`` are not held
-back. STATUS[0] is set once a handshake has carried the
-present values.
+CTRL and BANKDIS cross from ``ring_clk`` to ``clk``, and parity errors from
+``clk`` to PERR, through a handshake that the core side repeats continuously.
+A ring write takes effect in the core at most 64 ``clk`` plus 16 ``ring_clk``
+cycles after its write response leaves the node, while ``tlb_inv`` and
+``tlb_cpl`` are not held back. STATUS[0] is set once a handshake has carried
+the present values. An error found on ``clk`` is carried by the next
+handshake to start, and appears in PERR at most 10 ``ring_clk`` plus 6
+``clk`` cycles after it is found, which is at most 16 ``ring_clk`` cycles
+with ``clk`` no slower than ``ring_clk``.
 
 Any change of enable or BANKDIS is applied with walks held. The block stops
 presenting lookups, holds ``snp_req_ready`` at 0, waits until its pipelines are empty, then
@@ -418,14 +428,21 @@ copies, one for each level, and the walk completes.
 ``rst_n`` is asserted and released synchronously to ``clk`` inside the block:
 both edges pass a synchronizer, so ``clk`` must run while ``rst_n`` is
 low. From the third ``clk`` edge after ``rst_n`` falls every ready and valid
-output on ``clk`` is 0, and from the fourth the rest of the core is in
-reset. ``rst_n`` must stay low for at least 8 ``clk`` cycles.
+output on ``clk`` other than ``axi_arvalid`` is 0, and from the fourth the
+rest of the core is in reset. ``rst_n`` must stay low for at least 8 ``clk``
+cycles.
 
 ``rst_n`` is also the ARESETn of the AXI port and the reset of the fabric's
 snoop port, so reads and snoops outstanding at the reset are not answered
-afterwards on either side. A core reset abandons every walk without a
-completion, empties both queues and drops every fill in flight. The IOTLB is
-not reset with the block.
+afterwards on either side. ``axi_arvalid`` is 0 from the moment ``rst_n``
+falls, because the AXI slave takes ``rst_n`` as its own reset (AMBA AXI and
+ACE Protocol Specification, section A3.1.2). A core reset abandons every walk
+without a completion, empties both queues and drops every fill in flight. The
+IOTLB is not reset with the block.
+
+A core reset alone leaves the ring node and the registers as they were, PERR
+included. An error found less than 16 ``ring_clk`` cycles before ``rst_n``
+falls may be lost.
 
 After the reset the block fetches the ring registers through the crossing.
 It then queues one invalidation of kind 2 with cause 3 as the first
@@ -441,6 +458,11 @@ transfer at ``tlb_inv``, opens ``snp_req_ready``, and opens
 least 4 ``ring_clk`` cycles. A ring reset alone returns the registers to
 their reset values, and the core applies them as a change under section 6.4.
 The core side goes on working meanwhile.
+
+After a ring reset PERR reads 0 until a new error is logged. An error found
+before ``ring_rst_n`` falls never appears in PERR after the reset, and one
+found while it is low, or within about 6 ``ring_clk`` cycles after it rises,
+is dropped.
 
 8.3 Both together
 -----------------

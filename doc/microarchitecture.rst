@@ -48,6 +48,9 @@ them. Each bypass is a single kit cell (AOI22x1, with one inverter of
 ``rst_n`` off the core in functional mode. Every register of the clk domain
 resets synchronously on ``rst_core``; registers that drive a ready or valid
 output reset on ``rst_ports`` and stay 0 while ``rst_core`` is high.
+``axi_arvalid`` is in addition anded with the raw ``rst_n`` in ``pwc_top``,
+because the AXI slave takes ``rst_n`` as its own reset, so it is 0 from the
+moment ``rst_n`` falls.
 
 ``pwc_clock_gate`` has ``clk``, ``enable``, ``test_en`` and ``gclk`` and holds
 one ICGx1_ASAP7_75t_L. ``test_en`` is tied to ``scan_en``. ``pwc_sync`` is a
@@ -287,14 +290,21 @@ it, and see ``fill_valid`` one cycle later than banks 1 and 3.
 -----------------------------
 
 The core side of ``pwc_ring`` runs a four-phase handshake with the ring side
-continuously: it raises a request with its PERR copy, the ring side answers
-with CTRL.enable, BANKDIS, a flush toggle, an inject toggle and a PERR-clear
-toggle, and both sides return to idle. After a core reset the first answer
-is awaited before anything else (state fetch), then the reset invalidation
-is queued, and the ports open. A change or a flush raises ``hold`` for 24
-cycles, then requests a KILL_ALL flush from ``pwc_invq`` and applies the new
-bank disables in the same cycle, so that the bank map is in place when the
-KILL_ALL restarts the walkers, which register the bank of each lookup as it
-loads. The new enable is applied once the flush is written, and ``hold`` is
-released a cycle later. The flush is taken only when every bank's kill queue
-is empty, so that no kill made under the old bank map is answered after it.
+continuously. Each request carries the parity errors found since the last
+raise (``perr_pending``), the ring side answers with CTRL.enable, BANKDIS, a
+flush toggle and an inject toggle, and both sides return to idle. PERR is a
+ring-side register reset by ``ring_rst``. It takes the report when the ring
+side samples a request, or only sets bit 14 if it already holds an error, and
+a ring write of 1 to bit 15 clears it in the same cycle without crossing. The
+first handshake after a ring reset is marked fresh, and its report is dropped
+on both sides, so that no error found before the reset reaches PERR.
+
+After a core reset the first answer is awaited before anything else (state
+fetch), then the reset invalidation is queued, and the ports open. A change or
+a flush raises ``hold`` for 24 cycles, then requests a KILL_ALL flush from
+``pwc_invq`` and applies the new bank disables in the same cycle, so that the
+bank map is in place when the KILL_ALL restarts the walkers, which register
+the bank of each lookup as it loads. The new enable is applied once the flush
+is written, and ``hold`` is released a cycle later. The flush is taken only
+when every bank's kill queue is empty, so that no kill made under the old bank
+map is answered after it.

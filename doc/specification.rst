@@ -107,12 +107,15 @@ own domain. Assertion is synchronized as well as release, because an
 asynchronous assertion would change ready and valid outputs in mid-cycle,
 where the IOTLB or the fabric could take them as a transfer. Registers that
 drive a ready or valid output clear one cycle before the logic behind them, so
-no port accepts a transfer while that logic is in reset. Every register resets
-synchronously, since no ASAP7 scan flip-flop has an asynchronous reset. The
-structure is described in the microarchitecture description, section 2. The
-outcome of each reset and their minimum lengths, which count the synchronizer
-stages and the early cycle of the port registers, are given in the interface
-specification, section 8.
+no port accepts a transfer while that logic is in reset. The exception is
+``axi_arvalid``, the fill unit's valid gated with the raw ``rst_n``, which is 0
+from the moment ``rst_n`` falls because the AXI slave takes ``rst_n`` as its
+own reset (AMBA AXI and ACE Protocol Specification, section A3.1.2). Every
+register resets synchronously, since no ASAP7 scan flip-flop has an
+asynchronous reset. The structure is described in the microarchitecture
+description, section 2. The outcome of each reset and their minimum lengths,
+which count the synchronizer stages and the early cycle of the port registers,
+are given in the interface specification, section 8.
 
 4 Memories
 ==========
@@ -601,8 +604,9 @@ Of the 833 ps cycle, 25 ps of setup uncertainty leave 808 ps, and the 5% late
 derate leaves 808 / 1.05 = 770 ps. The early derate on the clock branches that
 launch and capture do not share takes a few picoseconds more, so about 765 ps
 of cell and wire delay at SS is available between registers. Every port of
-the block is registered with at most buffers between pin and register, so
-each internal path keeps that whole budget.
+the block is registered with at most buffers between pin and register
+(``axi_arvalid`` also passes one gate with ``rst_n``, section 3), so each
+internal path keeps that whole budget.
 
 8.2 Ports
 ---------

@@ -75,7 +75,7 @@ module pwc_ring
   // Registers and their state on the ring side
   logic        ctrl_enable;
   logic [3:0]  bankdis;
-  logic [15:0] perr;
+  logic [15:0] perr_log;
   logic        flush_toggle;
   logic        flush_carried;
   logic        inject_toggle;
@@ -137,7 +137,7 @@ module pwc_ring
     case (data_addr)
       ADDR_CTRL:    read_value[0]   = ctrl_enable;
       ADDR_BANKDIS: read_value[3:0] = bankdis;
-      ADDR_PERR:    read_value      = perr;
+      ADDR_PERR:    read_value      = perr_log;
       ADDR_ID:      read_value      = ID_VALUE;
       ADDR_STATUS:  read_value[0]   = status;
       default:      read_value      = '0;
@@ -262,16 +262,16 @@ module pwc_ring
 
   assign perr_clear  = write_now && data_addr == ADDR_PERR && write_data[15];
   assign perr_report = snapshot && !fresh;
-  assign perr_base   = perr_clear ? '0 : perr;
+  assign perr_base   = perr_clear ? '0 : perr_log;
   assign perr_merged = perr_base[15] ? (perr_base | {1'b0, request_perr[15], 14'b0}) : request_perr;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      perr <= '0;
+      perr_log <= '0;
     end else if (perr_report) begin
-      perr <= perr_merged;
+      perr_log <= perr_merged;
     end else begin
-      perr <= perr_base;
+      perr_log <= perr_base;
     end
   end
 
