@@ -12,7 +12,8 @@ CHECK_ENV          = SIMULATE="$(CHECK_SIMULATE)" CELL_MODELS=$(PLATFORM_DIR)/ve
 CHECK_NETLIST_FILE:= $(CHECK_DIR)/place.v
 CHECK_CHAIN_REPORT:= $(FLOW_DIR)/reports/scan_chains.rpt
 
-.PHONY: check-scan check-scan-case check-reset-x check-reset-x-case check-vt check-vt-case
+.PHONY: check-scan check-scan-case check-reset-x check-reset-x-case check-vt check-vt-case \
+        check-first-stages check-first-stages-case
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain
@@ -64,6 +65,37 @@ check-vt-case:
 	VT_DEF=tests/cases/vt_mix_slvt.def $(CHECK_LAYOUT) checks/vt_mix.tcl > $(CHECK_DIR)/vt_mix_case.log 2>&1; \
 	    status=$$?; grep -E "^(vt mix|flavour|LVT|RVT|SLVT|PASS|FAIL)" $(CHECK_DIR)/vt_mix_case.log; \
 	    test $$status -ne 0 && grep -q "^FAIL vt_mix: SLVT share 50.00%" $(CHECK_DIR)/vt_mix_case.log
+
+# ----------------------------------------------------------------------
+# Synchronizers' first stages in the scan chains
+# ----------------------------------------------------------------------
+
+# The full list of first stages stays in the log
+FIRST_STAGE_DEF ?= $(FLOW_DIR)/$(FINAL_STAGE).def
+
+check-first-stages:
+	@mkdir -p $(CHECK_DIR)
+	FIRST_STAGE_DEF=$(FIRST_STAGE_DEF) $(CHECK_LAYOUT) checks/first_stages.tcl > $(CHECK_DIR)/first_stages.log 2>&1; \
+	    status=$$?; grep -E "^(lockup latch|first stage: .*another clock|first stages|taken|PASS|FAIL)" \
+	        $(CHECK_DIR)/first_stages.log; exit $$status
+
+# A lockup latch and a scan output on the first stages of two synchronizers,
+# each with a NOR2 in front of D. A register that holds qualified data and
+# a plain one sit behind the other two latches, and a port reaches one more
+# register only through its reset gate; none of these counts.
+check-first-stages-case:
+	@mkdir -p $(CHECK_DIR)
+	FIRST_STAGE_DEF=tests/cases/first_stage_lockup.def $(CHECK_LAYOUT) checks/first_stages.tcl \
+	    > $(CHECK_DIR)/first_stages_case.log 2>&1; \
+	    status=$$?; grep -E "^(lockup latch|first stage|taken|PASS|FAIL)" $(CHECK_DIR)/first_stages_case.log; \
+	    test $$status -ne 0 \
+	    && grep -q "^first stages: 1 from ports and 2 after another clock" $(CHECK_DIR)/first_stages_case.log \
+	    && grep -q "^taken: lockup latch scan_lockup_0_1 takes the first stage u_request_sync.first," \
+	        $(CHECK_DIR)/first_stages_case.log \
+	    && grep -q "^taken: scan output scan_out.1. takes the first stage u_acknowledge_sync.first," \
+	        $(CHECK_DIR)/first_stages_case.log \
+	    && grep -q "^FAIL first_stages: 1 of 3 lockup latches and 1 of 2 scan outputs take a first stage" \
+	        $(CHECK_DIR)/first_stages_case.log
 
 # ----------------------------------------------------------------------
 # Own checks of the final layout

@@ -50,6 +50,8 @@ layout_line() {
   $s vt_mix_case make check-vt-case
   $s route make route
   $s repair make repair
+  $s first_stages make check-first-stages
+  $s first_stages_case make check-first-stages-case
   $s route_gate make check-route
   $s route_gate_case make check-route-case
   $s equivalence make equivalence

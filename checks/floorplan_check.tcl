@@ -8,6 +8,7 @@
 # checks to run. Exits 1 on any failure.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow first_stage.tcl]
 
 set def_file $::env(FLOORPLAN_DEF)
 set stage    [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "first"}]
@@ -356,73 +357,6 @@ if {[wanted rows]} {
 # Scan chains
 # ----------------------------------------------------------------------
 
-proc driver_of {net} {
-    if {$net eq "NULL"} { return {} }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return [list inst [$iterm getInst]] }
-    }
-    return {}
-}
-
-proc pin_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { return NULL }
-    $iterm getNet
-}
-
-proc repeater {inst} {
-    regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
-}
-
-proc clock_source {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [driver_of $net]
-        if {![llength $driver]} { return none }
-        lassign $driver kind object
-        if {$kind eq "port"} { return $object }
-        set master [[$object getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [pin_net $object CLK]
-        } elseif {[repeater $object]} {
-            set net [pin_net $object A]
-        } else {
-            return [$object getName]
-        }
-    }
-    return none
-}
-
-# The chain terminals behind a net, through repeaters: scan inputs, lockup
-# latch inputs and scan output ports
-proc chain_loads {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {$net eq "NULL"} continue
-        foreach bterm [$net getBTerms] {
-            if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} { lappend found [list port [$bterm getName]] }
-        }
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            set master [[$inst getMaster] getName]
-            if {[string match SDF* $master] && $pin eq "SI"} {
-                lappend found [list scan $inst]
-            } elseif {[string match DLL* $master] && $pin eq "D"} {
-                lappend found [list lockup $inst]
-            } elseif {[repeater $inst]} {
-                lappend queue [pin_net $inst Y]
-            }
-        }
-    }
-    return $found
-}
-
 if {[wanted chains]} {
     set faults {}
     set lengths {}
@@ -449,12 +383,12 @@ if {[wanted chains]} {
                 set ended 1
                 break
             }
-            if {$kind eq "lockup"} {
+            if {$kind eq "latch"} {
                 set through_lockup 1
                 set net [pin_net $object Q]
                 continue
             }
-            set source [clock_source [pin_net $object CLK]]
+            set source [clock_root [pin_net $object CLK]]
             if {$domain ne "" && $source ne $domain && !$through_lockup} {
                 lappend faults "chain $chain passes from $domain to $source at [$object getName] without a lockup latch"
             }
@@ -469,16 +403,7 @@ if {[wanted chains]} {
         incr seen $length
 
         # The last register must not be a synchronizer's first stage
-        set driver [driver_of [pin_net $last D]]
-        for {set depth 0} {$depth < 8 && [llength $driver] && [lindex $driver 0] eq "inst" && [repeater [lindex $driver 1]]} {incr depth} {
-            set driver [driver_of [pin_net [lindex $driver 1] A]]
-        }
-        if {[llength $driver] && [lindex $driver 0] eq "port"} {
-            lappend faults "chain $chain ends on [$last getName], whose data comes from port [lindex $driver 1]"
-        } elseif {[llength $driver] && [string match SDF* [[[lindex $driver 1] getMaster] getName]]
-                  && [clock_source [pin_net [lindex $driver 1] CLK]] ne $domain} {
-            lappend faults "chain $chain ends on [$last getName], a first stage after another clock"
-        }
+        if {[first_stage $last]} { lappend faults "chain $chain ends on the first stage [$last getName]" }
     }
     if {$seen != [llength $registers]} {
         lappend faults "chains hold $seen of [llength $registers] scan registers"

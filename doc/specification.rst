@@ -934,8 +934,13 @@ links between two gates, where stitching by place alone had 13,068. No
 lockup latch or scan output takes a synchronizer's first stage, which would
 then feed more than its second stage: where the stitching leaves one so,
 the repair of the routed layout lets that stage trade places with the
-register before it on its clock (chain 11: the ring reset synchronizer's
-two stages). The order is frozen for B0.
+nearest register before it on the same clock net (chain 11: the ring reset
+synchronizer's two stages). A first stage is a register whose data comes
+from a port through buffers, or through at most four gates from a register
+of the other clock. A register that holds its value until logic of its own
+clock lets it load takes qualified data, as the ring node's copies of the
+request and answer registers do, and is not a first stage. The order is
+frozen for B0.
 
 11 Verification
 ===============

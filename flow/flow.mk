@@ -16,11 +16,11 @@ FLOW_ENV      = FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(F
 RTL_FILES       := $(sort $(wildcard rtl/*.sv))
 SDC_FILES       := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_FILES := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-SCAN_FILES      := flow/settings.tcl flow/scan.tcl
+SCAN_FILES      := flow/settings.tcl flow/first_stage.tcl flow/scan.tcl
 PLACE_FILES     := flow/settings.tcl flow/place.tcl
 CTS_FILES       := flow/settings.tcl flow/cts.tcl
 ROUTE_FILES     := flow/settings.tcl flow/route.tcl
-REPAIR_FILES    := flow/settings.tcl flow/repair.tcl
+REPAIR_FILES    := flow/settings.tcl flow/first_stage.tcl flow/repair.tcl
 # The final layout: the routed database after its repair
 FINAL_STAGE     := repair
 

@@ -75,99 +75,22 @@ proc clock_slew_pins {limit} {
 # If that register is a synchronizer's first stage, the stage feeds the
 # latch beside its second stage, and the synchronizer is broken (sign-off
 # crossings check, run R22: scan_lockup_11_1 behind u_ring_reset.stage[0]).
-# Here such a stage trades places in its chain with the register before
-# it, on the routed layout: three pins change nets and only those nets are
-# routed again, so placement and clock tree stay as they are. Mending it
+# Here such a stage trades places in its chain with a register before it,
+# on the routed layout: three or four pins change nets and only those nets
+# are routed again, so placement and clock tree stay as they are. Mending it
 # in the scan stage moved the placement and cost clock slew or setup
 # (R21, trials A7 to A9).
 
-proc pin_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} { return NULL }
-    return [$iterm getNet]
-}
+source [file join [file dirname [info script]] first_stage.tcl]
 
-# The port or cell that drives a net: {port name}, {inst object} or {}
-proc net_driver {net} {
-    if {$net eq "NULL"} { return {} }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return [list inst [$iterm getInst]] }
-    }
-    return {}
-}
-
-# Back from a net through buffers, delay cells and inverters to the port
-# or cell that starts it
-proc net_source {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver [net_driver $net]
-        if {![llength $driver]} { return {} }
-        lassign $driver kind object
-        if {$kind eq "port"} { return $driver }
-        if {![regexp {^(BUF|INV|HB|CKINV)} [[$object getMaster] getName]]} { return $driver }
-        set net [pin_net $object A]
-    }
-    error "repair: net_source found no start within 32 cells"
-}
-
-# The clock port behind a register's clock pin, through the tree's
-# buffers and the clock gates
-proc clock_root {inst} {
-    set net [pin_net $inst CLK]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [net_driver $net]
-        if {![llength $driver]} { return none }
-        lassign $driver kind object
-        if {$kind eq "port"} { return $object }
-        set master [[$object getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [pin_net $object CLK]
-        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-            set net [pin_net $object A]
-        } else {
-            return [$object getName]
-        }
-    }
-    error "repair: clock_root of [$inst getName] found no port within 64 cells"
-}
-
-proc scan_register {inst} {
-    string match SDF* [[$inst getMaster] getName]
-}
-
-# A register whose data comes straight from a port or from a register of
-# another clock: a synchronizer's first stage, as the scan stage defines it
-proc first_stage {inst} {
-    set source [net_source [pin_net $inst D]]
-    if {![llength $source]} { return 0 }
-    lassign $source kind object
-    if {$kind eq "port"} { return 1 }
-    if {![scan_register $object]} { return 0 }
-    expr {[clock_root $object] ne [clock_root $inst]}
-}
-
-# Lockup latches and scan outputs whose chain source is a first stage
+# The scan stage never ends a chain on a first stage, so a scan output on
+# one is an error here
 proc first_stages_behind_lockups {} {
-    global lockup_master scan_out_port
-    set block [ord::get_db_block]
     set found {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $lockup_master} continue
-        set source [net_source [pin_net $inst D]]
-        if {[lindex $source 0] ne "inst"} continue
-        set stage [lindex $source 1]
-        if {[scan_register $stage] && [first_stage $stage]} { lappend found [list $inst $stage] }
-    }
-    foreach bterm [$block getBTerms] {
-        if {![string match "${scan_out_port}\[*" [$bterm getName]]} continue
-        set source [net_source [$bterm getNet]]
-        if {[lindex $source 0] eq "inst" && [scan_register [lindex $source 1]]
-            && [first_stage [lindex $source 1]]} {
-            error "repair: [$bterm getName] ends on the first stage [[lindex $source 1] getName]"
-        }
+    foreach entry [first_stages_at_chain_loads] {
+        lassign $entry kind load stage
+        if {$kind eq "port"} { error "repair: [$load getName] ends on the first stage [$stage getName]" }
+        lappend found [list $load $stage]
     }
     return $found
 }
@@ -178,31 +101,46 @@ proc reconnect {inst pin net} {
     $iterm connect $net
 }
 
-# The stage F takes the place of the register P before it in its chain:
-# before, A -> P -> B -> F -> C -> latch; after, A -> F -> C -> P -> B ->
-# latch, where A, B and C are the nets at P/SI, F/SI and the latch's D,
-# each with the hold cells that it had. F then feeds its second stage and
-# P's scan input alone.
+# The stage F trades places with P, the nearest register before it in its
+# chain that shares its clock net and is no first stage, so that every
+# scan path keeps the clock nets at its ends. With N the register after P:
+# before, A -> P -> B -> N ... -> E -> F -> C -> latch; after, A -> F -> C
+# -> N ... -> E -> P -> B -> latch, where A, B, E and C are the nets at
+# P/SI, N/SI, F/SI and the latch's D, each with the hold cells that it
+# had. When P is just before F, N is F and B is E, and three pins change.
 proc trade_places {latch stage} {
-    set net_b [pin_net $stage SI]
+    set clock_net [pin_net $stage CLK]
+    set next $stage
+    set partner {}
+    for {set step 0} {$step < 64} {incr step} {
+        set source [net_source [pin_net $next SI]]
+        if {[lindex $source 0] ne "inst" || ![scan_register [lindex $source 1]]} break
+        set previous [lindex $source 1]
+        if {[pin_net $previous CLK] eq $clock_net && ![first_stage $previous]} {
+            set partner $previous
+            break
+        }
+        set next $previous
+    }
+    if {$partner eq ""} {
+        error "repair: no register on the clock net of [$stage getName] before it in its chain"
+    }
+    set net_a [pin_net $partner SI]
+    set net_b [pin_net $next SI]
+    set net_e [pin_net $stage SI]
     set net_c [pin_net $latch D]
-    set source [net_source $net_b]
-    if {[lindex $source 0] ne "inst" || ![scan_register [lindex $source 1]]} {
-        error "repair: no register before [$stage getName] in its chain"
-    }
-    set previous [lindex $source 1]
-    if {[clock_root $previous] ne [clock_root $stage] || [first_stage $previous]} {
-        error "repair: [$previous getName] before [$stage getName] is on another clock or a first stage"
-    }
-    if {[pin_net $previous CLK] ne [pin_net $stage CLK]} {
-        error "repair: [$previous getName] and [$stage getName] are on different clock nets"
-    }
-    set net_a [pin_net $previous SI]
     reconnect $stage SI $net_a
-    reconnect $previous SI $net_c
+    if {[$next getName] eq [$stage getName]} {
+        reconnect $partner SI $net_c
+        set changed [list $net_a $net_b $net_c]
+    } else {
+        reconnect $next SI $net_c
+        reconnect $partner SI $net_e
+        set changed [list $net_a $net_b $net_e $net_c]
+    }
     reconnect $latch D $net_b
-    puts "repair: [$stage getName] trades places with [$previous getName] before [$latch getName]"
-    return [list $net_a $net_b $net_c]
+    puts "repair: [$stage getName] trades places with [$partner getName] before [$latch getName]"
+    return $changed
 }
 
 proc route_changed_nets {nets label} {

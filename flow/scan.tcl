@@ -3,16 +3,11 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] first_stage.tcl]
 load_stage floorplan
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-
-proc net_of {inst pin} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} { return NULL }
-    return [$iterm getNet]
-}
 
 proc port_net {name} {
     set block [ord::get_db_block]
@@ -38,7 +33,7 @@ foreach inst [$block getInsts] {
     set plain [[$inst getMaster] getName]
     if {![dict exists $scan_twins $plain]} continue
     set name  [$inst getName]
-    set nets  [dict create D [net_of $inst D] CLK [net_of $inst CLK] QN [net_of $inst QN]]
+    set nets  [dict create D [pin_net $inst D] CLK [pin_net $inst CLK] QN [pin_net $inst QN]]
     odb::dbInst_destroy $inst
     set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $plain]] $name]
     dict for {pin net} $nets {
@@ -62,49 +57,17 @@ save_stage scan_first
 # Clock domain of each register
 # ----------------------------------------------------------------------
 
-# Follows the clock pin back through buffers, inverters and clock gates to
-# a port. A register whose clock comes from logic forms a domain of its
-# own, named by that driver.
-proc driver_of {net} {
-    if {$net eq "NULL"} { return {} }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return [list inst [$iterm getInst]] }
-    }
-    return {}
-}
-
-proc clock_source {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver [driver_of $net]
-        if {![llength $driver]} { return none }
-        lassign $driver kind object
-        if {$kind eq "port"} { return $object }
-        set master [[$object getMaster] getName]
-        if {[string match ICG* $master]} {
-            set net [net_of $object CLK]
-        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-            set net [net_of $object A]
-        } else {
-            return [$object getName]
-        }
-    }
-    return none
-}
-
 # The clock gate nearest to a register, or its clock port
 proc clock_gate {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
-        set driver [driver_of $net]
+        set driver [net_driver $net]
         if {![llength $driver]} { return none }
         lassign $driver kind object
         if {$kind eq "port"} { return $object }
         set master [[$object getMaster] getName]
         if {[string match ICG* $master]} { return [$object getName] }
-        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return [$object getName] }
-        set net [net_of $object A]
+        if {![repeater $object]} { return [$object getName] }
+        set net [pin_net $object A]
     }
     return none
 }
@@ -116,30 +79,8 @@ foreach inst [$block getInsts] {
     set edge [expr {[string match SDFL* $master] ? "fall" : "rise"}]
     set box [$inst getBBox]
     dict set registers [$inst getName] [dict create \
-        inst $inst domain [clock_source [net_of $inst CLK]] gate [clock_gate [net_of $inst CLK]] edge $edge \
+        inst $inst domain [clock_root [pin_net $inst CLK]] gate [clock_gate [pin_net $inst CLK]] edge $edge \
         x [expr {([$box xMin] + [$box xMax]) / 2}] y [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# A register whose data comes straight from a port or from another domain
-# is a synchronizer's first stage, or acts as one: it must not end a chain,
-# or the port's path would leave it and break the synchronizer.
-proc first_stage {name} {
-    global registers
-    set inst [dict get $registers $name inst]
-    set net [net_of $inst D]
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver [driver_of $net]
-        if {![llength $driver]} { return 0 }
-        lassign $driver kind object
-        if {$kind eq "port"} { return 1 }
-        set source [$object getName]
-        if {[dict exists $registers $source]} {
-            return [expr {[dict get $registers $source domain] ne [dict get $registers $name domain]}]
-        }
-        if {![regexp {^(BUF|INV|HB|CKINV)} [[$object getMaster] getName]]} { return 0 }
-        set net [net_of $object A]
-    }
-    return 0
 }
 
 # ----------------------------------------------------------------------
@@ -282,7 +223,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last [expr {[llength $order] - 1}]
     set swap $last
     set main_domain [lindex $main_key 0]
-    while {$swap > 0 && ([first_stage [lindex $order $swap]]
+    while {$swap > 0 && ([first_stage [dict get $registers [lindex $order $swap] inst]]
                          || [dict get $registers [lindex $order $swap] domain] ne $main_domain)} {
         incr swap -1
     }
@@ -304,7 +245,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set latch [odb::dbInst_create [ord::get_db_block] [$db findMaster $lockup_master] \
                            "scan_lockup_${chain}_$lockups"]
             [$latch findITerm D] connect $feed
-            [$latch findITerm CLK] connect [net_of $source CLK]
+            [$latch findITerm CLK] connect [pin_net $source CLK]
             set feed [odb::dbNet_create [ord::get_db_block] "scan_lockup_${chain}_${lockups}_q"]
             [$latch findITerm Q] connect $feed
             $latch setLocation [dict get $previous x] [dict get $previous y]
