@@ -19,6 +19,7 @@ module pwc_bank
   output lookup_rsp_t  rsp,
   output logic         fill_done_valid,
   output logic [1:0]   fill_done_msr,
+  output logic         fill_done_error,
   input  logic         snoop_valid,
   input  logic [45:0]  snoop_la,
   input  logic [3:0]   snoop_id,
@@ -72,7 +73,6 @@ module pwc_bank
   localparam logic [2:0] MSR_PENDING   = 3'd1;
   localparam logic [2:0] MSR_INSTALL   = 3'd2;
   localparam logic [2:0] MSR_INSTALLED = 3'd3;
-  localparam logic [2:0] MSR_ERROR     = 3'd4;
 
   // Install sequence, R = row read cycle, W = write cycle (R + 4):
   //   BLOCK   R-2  crossbar blocked, no lookup reads the tag macro at R
@@ -135,8 +135,10 @@ module pwc_bank
 
   logic       done_valid;
   logic [1:0] done_msr;
+  logic       done_error;
 
   logic [MSRS-1:0] msr_cancel;
+  logic            rd_req_valid_q;
 
   // Macro ports
   logic         tag_ce;
@@ -241,12 +243,20 @@ module pwc_bank
     assign compare_parity_error[way] = present && parity_bad;
   end
 
+  // Lookup of the oldest walk's present line
+  logic compare_oldest;
+
+  assign compare_oldest = (compare_req.domain == protect.domain)
+                       && protect.valid[compare_req.level]
+                       && (protect.la[compare_req.level] == compare_req.la);
+
   // ----------------------------------------------------------------------
   // Data read and miss handling, cycle 4
   // ----------------------------------------------------------------------
 
   lookup_req_t read_req;
   logic [3:0]  read_hit;
+  logic        read_oldest;
   logic        read_clock;
 
   always_ff @(posedge clk) begin
@@ -263,6 +273,7 @@ module pwc_bank
   always_ff @(posedge read_clock) begin
     read_req          <= compare_req;
     read_hit          <= compare_hit;
+    read_oldest       <= compare_oldest;
     read_parity_error <= compare_parity_error;
   end
 
@@ -278,16 +289,16 @@ module pwc_bank
   // Miss-status match on (line, domain, level)
   logic [MSRS-1:0] lookup_match;
   logic [MSRS-1:0] msr_is_free;
-  logic [MSRS-1:0] msr_is_error;
   logic            lookup_match_any;
   logic [1:0]      lookup_match_msr;
-  logic            allocate_any;
+  logic            free_several;
+  logic            keep_last;
+  logic            allocate_open;
   logic [1:0]      allocate_msr;
 
   always_comb begin
     for (int m = 0; m < MSRS; m++) begin
       msr_is_free[m]  = msr_state[m] == MSR_FREE;
-      msr_is_error[m] = msr_state[m] == MSR_ERROR;
       lookup_match[m] = !msr_is_free[m]
                      && (msr_la[m] == read_req.la)
                      && (msr_domain[m] == read_req.domain)
@@ -298,30 +309,42 @@ module pwc_bank
   assign lookup_match_any = |lookup_match;
   assign lookup_match_msr = first_one(lookup_match);
 
-  // A failed register is reused only when no register is free
-  assign allocate_any = |(msr_is_free | msr_is_error);
-  assign allocate_msr = |msr_is_free ? first_one(msr_is_free) : first_one(msr_is_error);
+  // Once a lookup of the oldest walk has found no free register, the last
+  // free register is kept for that walk. Younger misses could otherwise
+  // take every register that frees, and the oldest walk would be answered
+  // ST_RETRY for ever.
+  assign free_several  = |(msr_is_free & (msr_is_free - MSRS'(1)));
+  assign allocate_open = issue_fills && (free_several || (|msr_is_free && (read_oldest || !keep_last)));
+  assign allocate_msr  = first_one(msr_is_free);
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      keep_last <= 1'b0;
+    end else if (read_valid && read_oldest) begin
+      keep_last <= read_miss && !read_req.bus_error && !lookup_match_any && !(|msr_is_free);
+    end else if (&msr_is_free) begin
+      keep_last <= 1'b0;
+    end
+  end
 
   logic [2:0]      read_status;
   logic [1:0]      read_msr;
   logic            lookup_allocate;
-  logic            lookup_release;
   logic [MSRS-1:0] msr_allocate;
-  logic [MSRS-1:0] msr_release_lookup;
 
+  // A lookup that carries bus_error repeats a read that failed while the
+  // walk waited for it, and ends the walk whatever the cache now holds
   always_comb begin
     read_status     = ST_RETRY;
     read_msr        = lookup_match_msr;
     lookup_allocate = 1'b0;
-    lookup_release  = 1'b0;
-    if (lookup_match_any) begin
+    if (read_req.bus_error) begin
+      read_status = ST_BUS_ERROR;
+    end else if (lookup_match_any) begin
       if (msr_state[lookup_match_msr] == MSR_PENDING) begin
         read_status = ST_WAIT;
-      end else if (msr_state[lookup_match_msr] == MSR_ERROR) begin
-        read_status    = ST_BUS_ERROR;
-        lookup_release = read_miss;
       end
-    end else if (issue_fills && allocate_any) begin
+    end else if (allocate_open) begin
       read_status     = ST_WAIT;
       read_msr        = allocate_msr;
       lookup_allocate = read_miss;
@@ -330,8 +353,7 @@ module pwc_bank
 
   always_comb begin
     for (int m = 0; m < MSRS; m++) begin
-      msr_allocate[m]       = lookup_allocate && (allocate_msr == 2'(m));
-      msr_release_lookup[m] = lookup_release && (lookup_match_msr == 2'(m));
+      msr_allocate[m] = lookup_allocate && (allocate_msr == 2'(m));
     end
   end
 
@@ -376,6 +398,7 @@ module pwc_bank
   logic [2:0]             select_status;
   logic [1:0]             select_msr;
   logic                   select_done_seen;
+  logic                   select_error_seen;
 
   always_ff @(posedge clk) begin
     select_valid <= read_valid && !rst_core;
@@ -390,6 +413,8 @@ module pwc_bank
 
   // ST_WAIT turns into ST_RETRY when the register's fill_done is raised
   // between the compare and the response, because the walker would miss it.
+  // A failed read turns it into ST_BUS_ERROR instead, as for a walk that
+  // waited.
   always_ff @(posedge select_clock) begin
     select_walker    <= read_req.walker;
     select_perm      <= read_req.perm;
@@ -397,10 +422,11 @@ module pwc_bank
     select_leaf      <= read_req.level == 2'd0;
     select_quarter   <= read_req.entry[2:1];
     select_half      <= read_req.entry[0];
-    select_hit       <= read_hit_any;
-    select_status    <= read_status;
-    select_msr       <= read_msr;
-    select_done_seen <= done_valid && (done_msr == read_msr);
+    select_hit        <= read_hit_any && !read_req.bus_error;
+    select_status     <= read_status;
+    select_msr        <= read_msr;
+    select_done_seen  <= done_valid && (done_msr == read_msr);
+    select_error_seen <= done_valid && done_error && (done_msr == read_msr);
   end
 
   logic [127:0]     select_quarter_data;
@@ -410,7 +436,9 @@ module pwc_bank
   logic [1:0]       select_perm_new;
   logic             select_present;
   logic             select_fault;
+  logic             select_done_now;
   logic             select_wait_lost;
+  logic             select_wait_error;
   logic [2:0]       response_status;
   logic [PPN_W-1:0] response_ppn;
   logic [1:0]       response_perm;
@@ -420,7 +448,9 @@ module pwc_bank
   assign select_perm_new     = select_perm & select_entry[1:0];
   assign select_present      = |select_entry[1:0];
   assign select_fault        = |(select_access & ~select_perm_new);
-  assign select_wait_lost    = select_done_seen || (done_valid && (done_msr == select_msr));
+  assign select_done_now     = done_valid && (done_msr == select_msr);
+  assign select_wait_lost    = select_done_seen || select_done_now;
+  assign select_wait_error   = select_error_seen || (select_done_now && done_error);
 
   always_comb begin
     response_status = select_status;
@@ -439,7 +469,7 @@ module pwc_bank
         response_status = ST_NEXT;
       end
     end else if ((select_status == ST_WAIT) && select_wait_lost) begin
-      response_status = ST_RETRY;
+      response_status = select_wait_error ? ST_BUS_ERROR : ST_RETRY;
     end
   end
 
@@ -535,17 +565,15 @@ module pwc_bank
   // is cancelled. One that has written its line but is still visible had
   // its rows written after this snoop read them, so its way is killed here.
   logic [MSRS-1:0] snoop_msr_match;
-  logic [MSRS-1:0] msr_release_snoop;
   logic            snoop_installed_hit;
 
   always_comb begin
     for (int m = 0; m < MSRS; m++) begin
-      snoop_msr_match[m]   = snoop_compare_valid
-                          && (msr_state[m] != MSR_FREE)
-                          && (msr_la[m] == snoop_compare_la);
-      msr_cancel[m]        = snoop_msr_match[m]
-                          && ((msr_state[m] == MSR_PENDING) || (msr_state[m] == MSR_INSTALL));
-      msr_release_snoop[m] = snoop_msr_match[m] && (msr_state[m] == MSR_ERROR);
+      snoop_msr_match[m] = snoop_compare_valid
+                        && (msr_state[m] != MSR_FREE)
+                        && (msr_la[m] == snoop_compare_la);
+      msr_cancel[m]      = snoop_msr_match[m]
+                        && ((msr_state[m] == MSR_PENDING) || (msr_state[m] == MSR_INSTALL));
     end
   end
 
@@ -793,13 +821,35 @@ module pwc_bank
     inject_taken <= install_commit && inject_pending && !rst_core;
   end
 
-  // fill_done, one source per cycle: the fill intake acts only while idle
-  assign done_valid = (fill_drop && fill_pending) || fill_fail || install_abort || install_retire;
-  assign done_msr   = (install_state == INSTALL_IDLE) ? fill_msr : install_msr;
+  // fill_done, one source per cycle: the fill intake acts only while idle,
+  // and a register whose read was cancelled before its issue is freed only
+  // in a cycle that neither the fill intake nor the install can use
+  logic [MSRS-1:0] abandon_candidates;
+  logic            abandon_blocked;
+  logic            abandon;
+  logic [1:0]      abandon_msr;
+
+  assign abandon_blocked = (fill_take && fill_pending) || install_write || (install_state == INSTALL_RETIRE);
+  assign abandon         = |abandon_candidates && !abandon_blocked;
+  assign abandon_msr     = first_one(abandon_candidates);
+
+  assign done_valid = (fill_drop && fill_pending) || fill_fail || install_abort || install_retire || abandon;
+  assign done_error = fill_fail;
+
+  always_comb begin
+    if (abandon) begin
+      done_msr = abandon_msr;
+    end else if (install_state == INSTALL_IDLE) begin
+      done_msr = fill_msr;
+    end else begin
+      done_msr = install_msr;
+    end
+  end
 
   always_ff @(posedge clk) begin
     fill_done_valid <= done_valid && !rst_core;
     fill_done_msr   <= done_msr;
+    fill_done_error <= done_error;
   end
 
   // ----------------------------------------------------------------------
@@ -933,19 +983,23 @@ module pwc_bank
 
     assign active = (msr_state[m] == MSR_PENDING) || (msr_state[m] == MSR_INSTALL);
 
+    // A cancelled register whose read has not left the read request
+    // register is freed without a read
+    assign abandon_candidates[m] = (msr_state[m] == MSR_PENDING)
+                                && msr_stale[m]
+                                && msr_need_read[m]
+                                && !(rd_req_valid_q && (rd_req_msr == 2'(m)));
+
     always_comb begin
       state_next     = msr_state[m];
       stale_next     = msr_stale[m] || msr_cancel[m] || (flush && active);
       need_read_next = msr_need_read[m] && !read_taken[m];
-      if (msr_release_lookup[m] || msr_release_snoop[m] || (flush && msr_is_error[m])) begin
+      if (abandon && (abandon_msr == 2'(m))) begin
         state_next = MSR_FREE;
       end
       if (fill_msr == 2'(m)) begin
-        if (fill_drop && fill_pending) begin
+        if ((fill_drop && fill_pending) || fill_fail) begin
           state_next = MSR_FREE;
-        end
-        if (fill_fail) begin
-          state_next = MSR_ERROR;
         end
         if (install_start) begin
           state_next = MSR_INSTALL;
@@ -1014,8 +1068,8 @@ module pwc_bank
   // Read requests, one at a time
   // ----------------------------------------------------------------------
 
-  logic            rd_req_valid_q;
   logic [MSRS-1:0] read_candidates;
+  logic            read_drop;
   logic            read_load;
   logic [1:0]      read_next_msr;
   logic            read_request_clock;
@@ -1025,15 +1079,22 @@ module pwc_bank
   always_comb begin
     for (int m = 0; m < MSRS; m++) begin
       read_taken[m]      = rd_req_valid_q && rd_req_ready && (rd_req_msr == 2'(m));
-      read_candidates[m] = msr_need_read[m] && !(rd_req_valid_q && (rd_req_msr == 2'(m)));
+      read_candidates[m] = msr_need_read[m] && !msr_stale[m] && !(rd_req_valid_q && (rd_req_msr == 2'(m)));
     end
   end
 
+  // A cancelled read is withdrawn unless the fill unit takes it in this
+  // cycle. Either way the request stays invalid for a cycle, so that the
+  // fill unit compares the next one with the waiting snoops before it can
+  // grant it.
+  assign read_drop     = rd_req_valid_q && msr_stale[rd_req_msr];
   assign read_next_msr = first_one(read_candidates);
   assign read_load     = (!rd_req_valid_q || rd_req_ready) && |read_candidates;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
+      rd_req_valid_q <= 1'b0;
+    end else if (read_drop) begin
       rd_req_valid_q <= 1'b0;
     end else if (!rd_req_valid_q || rd_req_ready) begin
       rd_req_valid_q <= |read_candidates;

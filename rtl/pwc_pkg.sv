@@ -68,6 +68,7 @@ package pwc_pkg;
 
   // Lookup from a walker to a bank
   typedef struct packed {
+    logic                   bus_error;
     logic [WALKER_ID_W-1:0] walker;
     logic [1:0]             perm;
     logic [1:0]             access;

@@ -86,6 +86,7 @@ module pwc_top
   lookup_rsp_t [3:0]         rsp;
   logic [3:0]                fill_done_valid;
   logic [3:0][1:0]           fill_done_msr;
+  logic [3:0]                fill_done_error;
   protect_t                  protect;
   logic [SEQ_W-1:0]          cpl_created;
   logic [SEQ_W-1:0]          cpl_accepted;
@@ -98,6 +99,7 @@ module pwc_top
   lookup_rsp_t [3:0] bank_rsp;
   logic [3:0]        bank_fill_done_valid;
   logic [3:0][1:0]   bank_fill_done_msr;
+  logic [3:0]        bank_fill_done_error;
 
   // Snoops
   logic [3:0]                  bank_snoop_valid;
@@ -244,6 +246,7 @@ module pwc_top
     .rsp             (rsp),
     .fill_done_valid (fill_done_valid),
     .fill_done_msr   (fill_done_msr),
+    .fill_done_error (fill_done_error),
     .kill            (kill),
     .bank_map        (bank_map),
     .protect         (protect),
@@ -274,10 +277,12 @@ module pwc_top
     .bank_rsp             (bank_rsp),
     .bank_fill_done_valid (bank_fill_done_valid),
     .bank_fill_done_msr   (bank_fill_done_msr),
+    .bank_fill_done_error (bank_fill_done_error),
     .rsp_valid            (rsp_valid),
     .rsp                  (rsp),
     .fill_done_valid      (fill_done_valid),
-    .fill_done_msr        (fill_done_msr)
+    .fill_done_msr        (fill_done_msr),
+    .fill_done_error      (fill_done_error)
   );
 
   // ====================================================================
@@ -297,6 +302,7 @@ module pwc_top
     .rsp             (bank_rsp[0]),
     .fill_done_valid (bank_fill_done_valid[0]),
     .fill_done_msr   (bank_fill_done_msr[0]),
+    .fill_done_error (bank_fill_done_error[0]),
     .snoop_valid     (bank_snoop_valid[0]),
     .snoop_la        (snoop_la),
     .snoop_id        (snoop_id),
@@ -337,6 +343,7 @@ module pwc_top
     .rsp             (bank_rsp[1]),
     .fill_done_valid (bank_fill_done_valid[1]),
     .fill_done_msr   (bank_fill_done_msr[1]),
+    .fill_done_error (bank_fill_done_error[1]),
     .snoop_valid     (bank_snoop_valid[1]),
     .snoop_la        (snoop_la),
     .snoop_id        (snoop_id),
@@ -377,6 +384,7 @@ module pwc_top
     .rsp             (bank_rsp[2]),
     .fill_done_valid (bank_fill_done_valid[2]),
     .fill_done_msr   (bank_fill_done_msr[2]),
+    .fill_done_error (bank_fill_done_error[2]),
     .snoop_valid     (bank_snoop_valid[2]),
     .snoop_la        (snoop_la),
     .snoop_id        (snoop_id),
@@ -417,6 +425,7 @@ module pwc_top
     .rsp             (bank_rsp[3]),
     .fill_done_valid (bank_fill_done_valid[3]),
     .fill_done_msr   (bank_fill_done_msr[3]),
+    .fill_done_error (bank_fill_done_error[3]),
     .snoop_valid     (bank_snoop_valid[3]),
     .snoop_la        (snoop_la),
     .snoop_id        (snoop_id),

@@ -28,6 +28,7 @@ module pwc_walker
   input  lookup_rsp_t [3:0]      rsp,
   input  logic [3:0]             fill_done_valid,
   input  logic [3:0][1:0]        fill_done_msr,
+  input  logic [3:0]             fill_done_error,
   input  kill_event_t            kill,
 
   // State seen by the pool
@@ -58,6 +59,7 @@ module pwc_walker
   logic                 present_q;
   logic                 in_flight_q;
   logic                 waiting_q;
+  logic                 failed_q;
   logic                 discard_q;
   logic [1:0]           wait_bank_q;
   logic [1:0]           wait_msr_q;
@@ -224,6 +226,7 @@ module pwc_walker
       present_q    <= 1'b0;
       in_flight_q  <= 1'b0;
       waiting_q    <= 1'b0;
+      failed_q     <= 1'b0;
       discard_q    <= 1'b0;
       slot_valid_q <= '0;
       next_full_q  <= 1'b0;
@@ -236,6 +239,7 @@ module pwc_walker
       present_q   <= (present_q & ~lookup_grant) | restart_now | start_walk | step_next | retry | fill_seen;
       in_flight_q <= granted | (in_flight_q & ~response);
       waiting_q   <= (waiting_q & ~fill_seen & ~kill_match) | wait_fill;
+      failed_q    <= (failed_q | (fill_seen & fill_done_error[wait_bank_q])) & ~load_lookup;
       discard_q   <= (discard_q & ~response) | restart_later;
       next_full_q <= (next_full_q & ~start_walk) | next_load;
 
@@ -348,6 +352,10 @@ module pwc_walker
   assign lookup_req.level  = level_q;
   assign lookup_req.entry  = entry_q;
   assign lookup_req.la     = la_q;
+
+  // A read that failed while the walker waited for it is looked up once
+  // more, marked, and the bank answers that lookup with ST_BUS_ERROR
+  assign lookup_req.bus_error = failed_q;
 
   assign next_full  = next_full_q;
   assign walking    = walking_q;

@@ -24,10 +24,12 @@ module pwc_xbar
   input  lookup_rsp_t [3:0]         bank_rsp,
   input  logic [3:0]                bank_fill_done_valid,
   input  logic [3:0][1:0]           bank_fill_done_msr,
+  input  logic [3:0]                bank_fill_done_error,
   output logic [3:0]                rsp_valid,
   output lookup_rsp_t [3:0]         rsp,
   output logic [3:0]                fill_done_valid,
-  output logic [3:0][1:0]           fill_done_msr
+  output logic [3:0][1:0]           fill_done_msr,
+  output logic [3:0]                fill_done_error
 );
 
   localparam int REQ_BITS = $bits(lookup_req_t);
@@ -112,5 +114,6 @@ module pwc_xbar
   assign rsp             = bank_rsp;
   assign fill_done_valid = bank_fill_done_valid;
   assign fill_done_msr   = bank_fill_done_msr;
+  assign fill_done_error = bank_fill_done_error;
 
 endmodule
