@@ -235,9 +235,14 @@ passed. Table 1 lists the findings.
      - serious
      - A replacement restarts only walkers of the killed copy's domain that
        read that line at that level, and the oldest walk's own copies are
-       never evicted (rule 11).
+       never evicted. Once a lookup of the oldest walk finds no free
+       miss-status register, its bank keeps its last free register for the
+       oldest walk's lookups (rule 11).
      - Message model. ``+test=replacement``, several domains sharing table
        lines in one set, the oldest walk completing within a bound. Passes (bench at commit 658b27c).
+       ``+test=replacement`` with only bank 0 enabled and every level's
+       lines in one set, a request in every cycle for 8,000 cycles: every
+       accepted walk completes. Passes (bench at commit 7ea3e4b).
    * - S6
      - A walk used one table line at two levels. With copies named by line
        and domain, the second level's miss matched the first level's copy or

@@ -108,8 +108,12 @@ The AXI4 read master uses the attributes of Table 2.
    axi_arid         {bank, miss-status register}, 16 reads outstanding
                     at most
    axi_rlast        must be 1
-   axi_rresp        2 or 3 ends the walks that wait for the line with a
-                    bus error, and the line is not cached
+   axi_rresp        2 or 3 is an error. The line is not cached, its
+                    miss-status register is freed at once, and every walk
+                    that waits for the read ends with status 3 and the
+                    level of the line. A later lookup reads the line
+                    again. A read already cancelled by a snoop or a flush
+                    ends no walk, and its answer is dropped.
    ================ ==================================================
 
 ``axi_rready`` can be low for some cycles while the fill bus is busy.

@@ -227,10 +227,14 @@ level above, do not cover the requested access (status 2). The level field
 of the completion then names that entry's level. A request that asks for
 neither read nor write is checked for presence only.
 
-A read answered with ``axi_rresp`` 2 or 3 is not cached. The first walk that
-then looks the line up ends with status 3, with the level of the line. Every
-other walk that waited for the read reads the line again. A snoop of the line
-or a flush may discard the error, and the line is then read again.
+A read answered with ``axi_rresp`` 2 or 3 is not cached, and its
+miss-status register is freed at once. Every walk that waits for that read
+when the answer arrives ends with status 3 and the level of the line. A walk
+waits for a read from the lookup that misses on that copy (line, domain and
+level) and either allocates the read or finds it outstanding. A walk that
+looks the line up after the answer reads it again. A read that a snoop or a
+flush has already cancelled ends no walk. Its answer is dropped, error or
+not, and the walks that waited for it read the line again.
 
 6 Registers
 ===========
@@ -385,9 +389,10 @@ issued after a snoop response, the data written by that snoop's host write.
 * One line may be cached once for each (domain, level) that walks it. A
   snoop kills every copy of its line, in every domain and level, and its
   invalidations name each killed copy.
-* A snoop of a line whose fill is in flight cancels the fill. The data is
-  dropped when it arrives, and every walk that waited for it reads the line
-  again with a new AXI read issued after the snoop's response.
+* A snoop of a line whose fill is in flight cancels the fill. A read not
+  yet issued is then not issued, the data of one already issued is dropped
+  when it arrives, and every walk that waited for it reads the line again
+  with a new AXI read issued after the snoop's response.
 * A snoop that meets a fill being installed either cancels it or kills the
   installed copy. The line is never cached afterwards with the data of the
   cancelled read.

@@ -140,7 +140,8 @@ All signals are on ``clk`` unless stated. W is WALKERS.
    ======================= ===== ============================================================
    lookup_valid[W]         pool  walker presents a lookup (walker register, cycle 0)
    lookup_bank[W][1:0]     pool  remapped bank of the lookup's line, registered as the lookup loads
-   lookup_req[W]           pool  lookup_req_t
+   lookup_req[W]           pool  lookup_req_t, with bus_error set on the lookup that a walker
+                                 presents again after the read it waited for failed
    lookup_grant[W]         xbar  combinational grant in cycle 0; the walker clears its request
    bank_grant[4]           xbar  a lookup was granted for bank b in this cycle
    lane_credit_ok[4]       pool  the crossbar may grant bank b in this cycle
@@ -150,6 +151,7 @@ All signals are on ``clk`` unless stated. W is WALKERS.
                                  seen by the pool in cycle 6
    fill_done_valid[4],     bank  MSR m of bank b is free again (installed, cancelled or
    fill_done_msr[4]              failed); registered, seen by the pool the cycle after
+   fill_done_error[4]      bank  with fill_done, the read of MSR m failed (axi_rresp 2 or 3)
    kill                    invq  kill_event_t, registered, seen by pool and banks
    protect                 pool  protect_t of the oldest walk, registered
    cpl_created[7:0]        pool  completions created so far (sum of the lanes' registered counts)
@@ -158,10 +160,12 @@ All signals are on ``clk`` unless stated. W is WALKERS.
 
 The crossbar passes ``rsp`` and ``fill_done`` through without a register.
 A bank never sends ST_WAIT for MSR m in a cycle in which, or after a cycle in
-which, it has raised ``fill_done`` for m since the lookup compared; it sends
-ST_RETRY instead. A walker that receives ST_WAIT for (b, m) waits for
+which, it has raised ``fill_done`` for m since the lookup compared. It sends
+ST_RETRY instead, or ST_BUS_ERROR when that ``fill_done`` carried
+``fill_done_error``. A walker that receives ST_WAIT for (b, m) waits for
 ``fill_done`` (b, m) from the next cycle on and then presents the same lookup
-again.
+again. When ``fill_done_error`` was set, the walker sets ``bus_error`` on
+that lookup, and the bank answers it ST_BUS_ERROR whatever the cache holds.
 
 5.2 Walkers
 -----------
@@ -206,7 +210,9 @@ its domain and the line addresses of its valid slots.
    ===================== ===== ==============================================================
    snoop_ready           bank  the bank takes a snoop into its input register this cycle
    snoop_valid           snoop a snoop for this bank; with snoop_la[45:0], snoop_id[3:0]
-   rd_req_valid          bank  an MSR needs its AXI read; rd_req_la[45:0], rd_req_msr[1:0]
+   rd_req_valid          bank  an MSR needs its AXI read; rd_req_la[45:0], rd_req_msr[1:0].
+                               Can fall without rd_req_ready when the MSR is cancelled
+                               (the read is withdrawn)
    rd_req_ready          fill  the read request is taken
    fill_valid            fill  the fill bus holds this bank's line; fill_msr[1:0], fill_error,
                                fill_data[511:0] shared by banks 1 and 3, and a copy of them
@@ -241,8 +247,22 @@ An MSR stays visible to snoops until the cycle after its write; a snoop that
 matches it before the write cancels the install, and after the write kills
 the new way. The victim's valid bit clears in the cycle the way is chosen.
 When every way is valid and protected, the install writes nothing and ends
-as a cancelled one. A cancelled MSR still matches lookups until it is freed,
-and one whose read was not yet issued is freed at once.
+as a cancelled one. A cancelled MSR still matches lookups until it is freed.
+A snoop or flush that cancels an MSR sets its cancel flag, and the bank acts
+on the registered flag. If the MSR's read is in the bank's read request
+register, ``rd_req_valid`` falls in the next cycle, so the read is withdrawn
+unless the fill unit takes it in that same cycle. An MSR whose read the fill
+unit has not taken is then freed with ``fill_done``, in the first cycle in
+which no fill or install uses ``fill_done``. A read that the fill unit has
+taken is issued, and its data is dropped when it arrives.
+
+A lookup that misses and matches no MSR allocates a free one and is answered
+ST_WAIT, or ST_RETRY when none is free to it. A lookup that ``protect``
+names and that misses with no MSR free sets the bank's hold flag. While the
+flag is set only such lookups may take the last free MSR, and it clears as
+the specification, section 5, rule 11, gives. A fill with ``fill_error`` is not installed, and its MSR is freed
+at once with ``fill_done`` and ``fill_done_error``, unless the MSR is
+cancelled, when the fill is dropped without the error.
 
 Lookup-tag rows hold, for each way w at bits 60w+59:60w, {parity, domain,
 level, valid, tag}, with tag = {LA[45:8], LA[1:0]} and parity the XOR of the

@@ -305,7 +305,9 @@ in other banks' kill queues are not waited for.
 ---------------------------------
 
 The decisions of Table 8 were needed to write the models, where the
-specifications leave them open. The RTL should follow them.
+specifications leave them open. The RTL should follow them. Decisions 8 and 9
+were taken in the RTL and are not in the models, which have no bus errors and
+no contention for miss-status registers beyond what their size gives.
 
 .. table:: Table 8. Decisions
 
@@ -318,11 +320,14 @@ specifications leave them open. The RTL should follow them.
         answered is covered by the invalidation that the snoop queues.
    2    A cancelled miss-status register still matches lookups of its copy. Its waiters
         wait for its fill_done and then read the line again.
-   3    A snoop or flush that finds a miss-status register whose read is not yet issued
-        frees it at once and raises fill_done. No read is issued for it.
+   3    A snoop or flush that finds a miss-status register whose read the fill unit has
+        not taken frees it with fill_done within a few cycles, acting on the registered
+        cancel flag in a cycle in which no fill or install uses fill_done. A read still in
+        the bank's read request register is withdrawn. A read that the fill unit has
+        taken is issued, and its data is dropped when it arrives.
    4    A wait response that would reach a walker after the fill_done of its register
-        becomes a retry (the microarchitecture specification, section 5.1, states this
-        for the bank).
+        becomes a retry, or a bus error when that read failed (decision 8). The
+        microarchitecture specification, section 5.1, states this for the bank.
    5    The victim's valid bit clears in the way-choice cycle, the new way's valid bit
         sets in the write cycle, and the miss-status register stays visible to snoops
         and lookups through the cycle after the write.
@@ -330,6 +335,13 @@ specifications leave them open. The RTL should follow them.
         arrives after that.
    7    A snoop or an install reserves a kill queue entry from its intake until its kill
         is queued.
+   8    RTL only. A read answered with a bus error is not cached, and its miss-status
+        register is freed at once with fill_done and fill_done_error. Every walk that
+        waits for the read ends with status 3. A read already cancelled by a snoop or a
+        flush ends no walk.
+   9    RTL only. When a lookup of the oldest walk is refused because its bank has no free
+        miss-status register, the bank keeps its last free register for the oldest walk's
+        lookups until one of them is not refused for that reason or all four are free.
    ==== ===================================================================================
 
 5 Bench tests from the models

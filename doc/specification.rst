@@ -220,9 +220,17 @@ line address, domain and level.
     restarts every walker and flushes the cache under rule 1. After a core
     reset the clk side fetches the present values through the same handshake,
     and accepts no request and issues no read until they arrive.
-11. Replacement never evicts a copy that the oldest walk has read. With the
-    restart rule of Table 6 the oldest walk therefore completes unless the
-    host writes its tables, a parity error occurs or the cache is flushed.
+11. Replacement never evicts a copy that the oldest walk has read. When a
+    lookup of the oldest walk is answered with a retry because its bank has
+    no free miss-status register, that bank keeps its last free register
+    for lookups of the oldest walk's copies (its domain, with the line of
+    each level, as ``protect`` gives them in the microarchitecture
+    description, section 5.2). The hold ends when a later lookup of the
+    oldest walk in that bank is not refused for want of a register, or when
+    all four registers are free. The oldest walk therefore gets a register
+    as soon as one frees, and with the restart rule of Table 6 it completes
+    unless the host writes its tables, a parity error occurs or the cache is
+    flushed.
 
 Table 6 lists the kills.
 
