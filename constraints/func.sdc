@@ -40,13 +40,15 @@ set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------
 
 # Both resets are asynchronous and reach only the first stage of their own
-# reset synchronizer while test_mode is 0, and rst_n also gates axi_arvalid,
-# whose slave shares that reset. The input delay only gives them a clock;
-# each path is bounded to one period of that clock, the output delay
-# included, and hold has no meaning on an asynchronous input.
+# reset synchronizer while test_mode is 0. The input delay only gives them
+# a clock; the wire to the first stage is bounded to one period of that
+# clock, and hold has no meaning on an asynchronous input. rst_n also gates
+# axi_arvalid, whose slave shares that reset: that path is left to the
+# ordinary clk timing against the AXI output budget, so that ARVALID falls
+# within the cycle in which the slave sees rst_n fall.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
-set_max_delay 833  -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 833  -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
 set_max_delay 4998 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
