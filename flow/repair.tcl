@@ -3,16 +3,16 @@
 # ----------------------------------------------------------------------
 
 # First the scan order at the synchronizers' first stages is mended and
-# routed; then two repairs of the routed layout, each routed and extracted
-# again:
+# routed, and clock nets over the slew limit get repeaters; then two
+# repairs of the routed layout, each routed and extracted again:
 #   1. limits of the nets that case analysis holds constant (scan_en and
 #      test_mode), which sign-off judges as switching nets;
 #   2. setup, hold and limits in functional mode, with hold timed from the
 #      reset ports to their synchronizers' first stages as the test modes
 #      time it.
-# The clock tree is left as it is: a buffer in front of the far loads of
-# each clock net over 50 ps of slew moved those loads' clock arrival and
-# left setup at -64 ps (runs/ R08).
+# A buffer in front of the far loads of every clock net over 50 ps of
+# slew moved those loads' clock arrival and left setup at -64 ps (runs/
+# R08), so only nets whose far loads are over the limit get repeaters.
 # Fillers come out first and go back in at the end.
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -213,6 +213,97 @@ if {[llength $behind]} {
 }
 
 # ----------------------------------------------------------------------
+# Clock nets over the slew limit
+# ----------------------------------------------------------------------
+
+# A clock net that feeds only tree cells and gates, and whose far loads see
+# more slew than the aim once routed, gets a repeater on each side: the
+# loads further than clock_repeater_reach from the driver move to a BUFx24
+# placed halfway to their centre and fed from the net. Only those loads'
+# clock comes later, by one cell, and the timing repair below takes that
+# in. A trunk of 80 um from a BUFx24 to seven BUFx12, behind a crossbar
+# gate that stays single, read 65.6 ps at its far end (run R27).
+proc inst_centre {inst} {
+    global dbu
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc slow_trunks {aim} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver {}
+        set slow 0
+        set tree 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} { set tree 0 }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slew_max] > $aim} { set slow 1 }
+        }
+        if {$slow && $tree && $driver ne {} && [regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+set dbu [expr {double([$block getDefUnits])}]
+set repeater_master [[ord::get_db] findMaster $clock_repeater_cell]
+set trunks [slow_trunks $clock_slew_aim]
+puts "repair: [llength $trunks] tree trunks over $clock_slew_aim ps: [lmap net $trunks {$net getName}]"
+if {[llength $trunks]} {
+    global_route -start_incremental
+    set changed {}
+    foreach net $trunks {
+        set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }] 0]
+        lassign [inst_centre $driver] x y
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [inst_centre [$iterm getInst]] lx ly
+            lappend loads [list $iterm $lx $ly [expr {abs($lx - $x) + abs($ly - $y)}]]
+        }
+        foreach side {-1 1} {
+            set group [lmap load $loads {
+                if {[lindex $load 3] > $clock_repeater_reach && ([lindex $load 1] - $x) * $side > 0} { set load } else continue
+            }]
+            if {![llength $group]} continue
+            set gx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set gy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            set name "[$driver getName]_repeater[expr {$side > 0 ? "_east" : "_west"}]"
+            set repeater [odb::dbInst_create $block $repeater_master $name]
+            set output [odb::dbNet_create $block "[$net getName]_repeater[expr {$side > 0 ? "_east" : "_west"}]"]
+            $output setSigType CLOCK
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm Y] connect $output
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            set rx [expr {($x + $gx) / 2.0}]
+            set ry [expr {($y + $gy) / 2.0}]
+            $repeater setLocation [expr {round($rx * $dbu)}] [expr {round($ry * $dbu)}]
+            $repeater setPlacementStatus PLACED
+            puts [format "repair: %s takes %d loads of %s at (%.1f, %.1f)" $name [llength $group] [$net getName] $rx $ry]
+            lappend changed $net $output
+        }
+    }
+    detailed_placement
+    global_connect
+    route_changed_nets [lsort -unique $changed] clock_slew
+    read_constraints
+    extract
+    puts "repair: after the repeaters, [llength [slow_trunks $clock_slew_aim]] tree trunks over $clock_slew_aim ps"
+}
+
+# ----------------------------------------------------------------------
 # Round 1: limits on the test ports' nets
 # ----------------------------------------------------------------------
 
@@ -260,7 +351,8 @@ extract
 report_stage_figures repair $start
 puts [format "repair: after repair, %d slew violations with the test ports free" [test_port_slew_count]]
 set pins [clock_slew_pins 60]
-puts [format "repair: after repair, %d clock pins over 60 ps" [llength $pins]]
+puts [format "repair: after repair, %d clock pins over 60 ps %s" [llength $pins] \
+          [lmap pair [lrange $pins 0 9] {format "%s %.1f" [get_full_name [lindex $pair 0]] [lindex $pair 1]}]]
 puts [format "repair: after repair, hold from the reset ports at FF %.2f ps" [reset_hold_slack]]
 puts "repair: after repair, [llength [first_stages_behind_lockups]] first stages behind lockup latches"
 report_checks -path_delay max -scenes $slow_corner -group_path_count $report_paths -format end \

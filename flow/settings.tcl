@@ -376,6 +376,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # about that much once clock nets are routed.
 set cts_max_slew      40
 
+# The repair of the routed layout gives a tree net whose loads see more
+# than this slew a repeater for its loads further than the reach (um)
+set clock_slew_aim        60
+set clock_repeater_reach  50.0
+set clock_repeater_cell   BUFx24_ASAP7_75t_L
+
 # Clock gates stand early in their subtrees, up to 230 ps ahead of the
 # registers that drive their enables, and those enable paths bound setup at
 # global route (run R11). The tree may spend up to 40 ps of skew where it
