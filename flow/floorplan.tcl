@@ -43,19 +43,17 @@ foreach inst [$block getInsts] {
     }
 }
 set placed_area [expr {$cell_area + $scan_area + $macro_area}]
-set core_target [expr {$placed_area / $core_utilization}]
 
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
 
-# Die width W at 3:2 with a fixed margin: (W - 2m) (W / 1.5 - 2m) = core area
-set a [expr {1.0 / $die_aspect}]
-set b [expr {-2.0 * $core_margin * (1.0 + 1.0 / $die_aspect)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set die_width  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width  [expr {round(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_width / $die_aspect - 2 * $core_margin) / $row_height) * $row_height}]
+# The outline was fixed at RTL freeze, 56% at 3:2 from the frozen RTL's
+# area (specification, Table 8). A later RTL change must fit it, so the
+# stage draws that outline and reports the utilization of the cells that
+# it now holds.
+set core_width  $frozen_core_width
+set core_height $frozen_core_height
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

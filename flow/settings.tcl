@@ -232,8 +232,11 @@ proc report_stage_figures {stage start} {
 
 # Standard-cell and macro area over core area at the first placement
 set core_utilization 0.56
-set die_aspect       1.5
 set core_margin      3.24
+
+# Core outline fixed at RTL freeze (die 400.788 x 267.300 um)
+set frozen_core_width  394.308
+set frozen_core_height 260.820
 set site_name        asap7sc7p5t
 set row_height       0.270
 set site_width       0.054
