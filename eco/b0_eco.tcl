@@ -39,6 +39,7 @@ set eco_max_move_um      5
 # repair on the routed layout
 set eco_rounds           2
 set eco_routed_rounds    8
+set eco_slew_passes      6
 
 # Input port nets whose slew at the port exceeds this in the ECO's own
 # extraction are routed again with twice the spacing (see "Input port
@@ -385,20 +386,37 @@ repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds $eco_ro
 # Slew once more on the routed wires: the slew repair's own buffers had
 # inputs up to 154 ps, on nets that the router drew longer than estimated
 # (run R13). Limits are repaired alone, the changed nets routed again, and
-# setup and hold repaired on the routed layout after them.
+# setup and hold repaired on the routed layout after them. Where the new
+# buffers crowd a spot, their own routes can detour and leave new misses
+# (R27: 11 pins, up to 125 ps, on nets 7 um long routed round a crowded
+# spot), so the pass repeats while any pin is over the limit, with the
+# test ports free or in functional mode.
 read_constraints
 extract
 set spaced_nets [port_nets_over $eco_port_slew_ps]
-set round_cells [placement_snapshot]
-global_route -start_incremental
-repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-legalize $round_cells
-space_port_nets $spaced_nets
-set drc_count [reroute $round_cells [expr {$eco_rounds + 1}]]
-check_spaced_nets $spaced_nets
-read_constraints
-repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds $eco_routed_rounds \
-    -hold_margin $eco_hold_margin -skip_design -all_gains
+for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
+    set round_cells [placement_snapshot]
+    global_route -start_incremental
+    free_test_ports
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    read_constraints
+    repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    legalize $round_cells
+    if {$pass == 1} { space_port_nets $spaced_nets }
+    set drc_count [reroute $round_cells [expr {$eco_rounds + $pass}]]
+    if {$pass == 1} { check_spaced_nets $spaced_nets }
+    read_constraints
+    repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds $eco_routed_rounds \
+        -hold_margin $eco_hold_margin -skip_design -all_gains
+    read_constraints
+    extract
+    set left [slew_violations]
+    free_test_ports
+    set left_free [slew_violations]
+    read_constraints
+    puts "b0 eco: slew pass $pass, $left pins over the limit, $left_free with the test ports free"
+    if {$left + $left_free == 0} break
+}
 
 set drc_report [file join $report_dir ${eco_name}_drc.rpt]
 file delete -force $drc_report
