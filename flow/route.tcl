@@ -47,8 +47,19 @@ lassign [repair_hold] hold_count hold_area
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $congestion_report
-set_effort normal
 puts [format "route: hold repair on global routes added %d cells, %.1f um2" $hold_count $hold_area]
+
+# Legalizing the hold cells moves cells, and their nets are routed again,
+# which can lengthen a critical route: with the frozen outline a kill net
+# from bank 2 to the invalidation queue took 94 ps of wire, and setup fell
+# from -24 to -84 ps. Setup is repaired once more on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+set_effort normal
 
 estimate_parasitics -global_routing
 set figures [report_stage_figures route_global $start]
