@@ -27,7 +27,7 @@ macros included. Overflow and DRC count only once routing runs.
    R08   51e4e59  sign-off    16         +2.9      0         -191.8 sh 0      4     64,084     176,178
    R09   0a15251  repair      16         +0.29     0         +5.09 FF  0      4     n/a        n/a
    R10   0a15251  sign-off    16         +8.0      0         +4.1 FF   0      4     64,133     176,879
-   R11   fd51aba+ trials      16         see record
+   R11   fd51aba+ trials      16         record
    R12   bc4ac8e  parts       16         +11.4     0         +4.6 FF   0      0     n/a        174,705
    R13   3e2a3b6  B0 ECO      16         +9.9      0         +1.5 FF   0      0     n/a        175,335
    R14   15c65e1  B0 ECO      16         +9.8      0         +1.5 FF   0      0     n/a        175,345
@@ -36,7 +36,7 @@ macros included. Overflow and DRC count only once routing runs.
    R16   9957180  sign-off B0 16         +10.0     0         +1.5 FF   0      0     64,134     175,345
    R17   f060749  release A0  16         +11.4     0         +4.6 FF   0      0     64,094     174,705
    R17   f060749  release B0  16         +10.0     0         +1.5 FF   0      0     64,134     175,345
-   R18   fe38d1d  trials      16         see record
+   R18   fe38d1d  trials      16         record
    R19   45bd763  trial, rep. 16         -12.96    -0.784    +5.16 FF  0      0     64,536     174,966
    R20   ca1642f  sign-off pw 16         +0.66     0         +5.70 FF  0      0     n/a        n/a
    R21   96c5f19  repair      16         +1.02     0         +11.14 FF 0      0     64,195     166,898
@@ -47,8 +47,15 @@ macros included. Overflow and DRC count only once routing runs.
    R25   5f0ecec  sign-off A0 16         +9.5      0         +10.8 FF  0      0     64,195     166,893
    R25   5f0ecec  sign-off B0 16         passes    0         passes    0      n/a   n/a        167,677
    R26   653152c  B0 ECO      16         +0.77     0         +7.50 FF  0      0     n/a        168,704
+   R27   f7f38b6  repair      16         +4.77     0         +5.47 FF  0      0     n/a        169,508
+   R28   79ec6aa  repair      16         -17.31    -0.889    +5.49 FF  0      0     n/a        169,705
    ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
 
+R27 and R28 are recorded in r27_defect_repairs.rst: R27 is the first
+layout of the repaired RTL, on a die that the floorplan stage still sized
+from the new area (0.7 um wider than the frozen outline), with its trials
+on the clock slew and the B0 ECO; R28 is the same RTL within the frozen
+outline, which does not close. Their rows give the flow's figures.
 R20 to R23 are recorded in r20_release11.rst: R20 the sign-off power
 check before and after the macro clock gates (its row gives the flow's
 figures of the first layout with the gates, A1), R21 the layout trials A1

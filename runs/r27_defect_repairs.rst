@@ -1,0 +1,246 @@
+.. ----------------------------------------------------------------------
+.. r27_defect_repairs.rst: RTL repairs, scan guard and the layout after them
+.. ----------------------------------------------------------------------
+
+==============================================================
+R27 and R28: RTL repairs, the scan guard and their layouts
+==============================================================
+
+1 Faults and tests
+==================
+
+Five faults of the frozen RTL and one of the flow were repaired together,
+each with a testbench test that failed before its repair (commits f092226,
+41b40d5, 7ea3e4b, fa63fda and e6b1360). Table 1 lists them with the
+bench's result on the RTL before the repair. The tests are scenarios in
+the existing runs, so the bench keeps its twelve runs.
+
+.. table:: Table 1. Faults, their tests and the result before the repair
+
+   ============================= ================= ===============================================
+   fault                         run               result before the repair
+   ============================= ================= ===============================================
+   failing reads hang walks      ``fills``         8 of 8 walks without completion after 4,000
+                                                   cycles, 525 reads of the failing lines
+   oldest walk starves           ``replacement``   97 accepted walks without a completion for
+                                                   5,000 cycles after the input stopped
+   cancelled reads issued        ``config``        3 lines read twice after a bank change, 1 read
+                                                   with every bank disabled
+   PERR over resets              ``core_reset``,   PERR 0000 after a core reset with b710 logged;
+                                 ``ring_reset``    be80 read back after a ring reset
+   ARVALID in reset              every run         axi_arvalid 1 in 21 of 40 core resets, at 44
+                                                   edges with rst_n low
+   scan guard                    make              the first stages of the ring node's two
+                                 check-first-...   handshake synchronizers not recognised
+   ============================= ================= ===============================================
+
+The sign-off command's function checks on the repaired RTL (run on the
+commit of fa63fda):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed      lines 99.229 %, branches 99.105 %
+   PASS  mutants      2 of 2 items passed      28 of 30, 19 of 20 in control
+
+The first mutant run on 7ea3e4b caught 27 of 30 and 18 of 20. Two
+survivors lay in the new bank logic (the status of a wait answer that
+loses its race with a failing fill, and the domain compare of the oldest
+walk's match), and fa63fda added the scenarios that catch them. The
+survivors that remain (bank 3 install_set, ring change, arbiter
+priority_mask) lie in logic that the repairs did not touch.
+
+2 Constraint of the ARVALID gate
+================================
+
+axi_arvalid is now the fill unit's valid anded with the raw rst_n. The
+functional constraints bounded every path from rst_n to one period with
+the clock latency ignored, and that bound took the new path too. The input
+delay of rst_n carries the clock's mean arrival, so the path of 214 ps
+read:
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: axi_arvalid (output port clocked by clk)
+                          0.00  414.73 v input external delay
+                                629.03   data arrival time
+                        833.00  833.00   max_delay
+                       -458.00  375.00   output external delay
+                               -254.03   slack (VIOLATED)
+
+and global route stopped at -289 ps. The bound now names register data
+pins only (commit 0fa11ff), so rst_n to axi_arvalid is timed as an
+ordinary clk path against the AXI output budget.
+
+3 Clock slew on the new layout
+==============================
+
+With the repaired RTL and constraints the flow met setup, but the worst
+clock pin read 65.6 ps after routing, 9 pins over 60 ps. The pin is the
+input of a leaf buffer behind u_xbar.g_bank[3].u_request_gate, a gate that
+stays single because its enable is tight: its trunk runs 80 um each way
+from one BUFx24 to seven BUFx12 on M4 and M5. In R24 the tree builder had
+given the same gate two levels, with no net over 67 um.
+
+.. table:: Table 2. Trials on the clock slew, each from the floorplan on
+
+   ========================================== ============== ============ =========================
+   trial                                      setup, global  clock slew   result
+                                              route (ps)     (ps)
+   ========================================== ============== ============ =========================
+   none (layout of 0fa11ff)                   -11.5          65.6         9 pins over 60
+   at most 60 um between tree cells           -56.6          77.6 (GR)    stopped at global route
+   tree slew aim 35 ps instead of 40          -34.0          68.3         15 pins over 60
+   crossbar gates copied by region            -63.9          73.4 (GR)    stopped at global route
+   tree trunks over 100 um on wide wires      -55.9          84.2 (GR)    stopped at global route
+   slow nets rerouted on wide wires (repair)  (routed)       103.1        19 pins over 60
+   repeaters on slow trunks (repair)          (routed)       58.6         0 pins over 60
+   ========================================== ============== ============ =========================
+
+Each change to the tree stage moved the placement of the tree and lost
+setup at global route. Wide wires on the routed nets read worse. The
+repair of the routed layout now gives each clock net that feeds only tree
+cells and gates, and has a load over the limit, a BUFx24 on each side for
+its loads further than 50 um from the driver, halfway to their centre
+(commit f7f38b6):
+
+.. code-block:: text
+
+   repair: 5 tree trunks over 60 ps: _028299_ _028301_ clknet_2_1_0_clk clknet_leaf_80_clk clknet_0__028327_
+   repair: clock_slew, 11 nets routed again, router DRC violations 0
+   repair: after the repeaters, 0 tree trunks over 60 ps
+   repair: after repair, 0 clock pins over 60 ps
+
+4 A0 on a die sized from the new area (R27)
+===========================================
+
+Table 3 compares the stages of R27 (the flow of f7f38b6) with R24, the A0
+of 30239fc before the repairs. The floorplan stage then still sized the
+core from the synthesized area at 56%, and the repaired RTL's 94,685
+cells drew a die of 401.490 x 267.570 um: 0.7 um wider and 0.27 um taller
+than the outline fixed at RTL freeze. The bump check of CI found the
+floorplan's bumps 0.35 um from the sign-off configuration's, and the
+whole sign-off run on R27 was stopped after 38 minutes, with lock, size,
+design, structure, bench, placement, coverage, grid, crossings, equiv,
+rtl, lvs, gatesim, slack, corners, mutants and ir passed (the own check of
+clock slew passed in six of its nine modes and corners, worst 58.2 ps,
+when it was stopped too). Figures are the flow's, at SS for setup and FF
+for hold.
+
+.. table:: Table 3. R24, R27 and R28 by stage
+
+   ============================= ============ ============ ============
+   figure                        R24          R27          R28
+   ============================= ============ ============ ============
+   die (um)                      400.788 x    401.490 x    400.788 x
+                                 267.300      267.570      267.300
+   synthesized cells             92,516       94,685       94,685
+   setup after the tree (ps)     +1.66        +7.73        -0.30
+   setup at global route (ps)    -8.85        -11.53       -35.54
+   setup after routing (ps)      -0.42        +4.75        -21.92
+   setup after repair (ps)       +1.02        +4.77        -17.31
+   hold at FF after repair (ps)  +11.14       +5.47        +5.49
+   worst clock slew (ps)         56.7         58.6         67.0
+   standard cells                155,298      157,903      158,110
+   instances with taps           166,893      169,508      169,705
+   router DRC violations         0            0            0
+   ============================= ============ ============ ============
+
+The scan guard finds four first stages in each (the two reset
+synchronizers and the two handshake synchronizers of the ring node), none
+behind a lockup latch or at a scan output.
+
+5 A0 within the frozen outline (R28)
+====================================
+
+The floorplan stage now draws the frozen core, 394.308 x 260.820 um,
+at 56.18% (commit 4022737). The first run stopped at global route:
+
+.. code-block:: text
+
+   route: hold repair on global routes added 6902 cells, 432.3 um2
+   Error: route.tcl, 62 route: setup at global route is -83.51 ps, beyond the window of 40 ps
+
+The setup repair on global routes had reached -23.9 ps. Legalizing the
+hold cells moved cells and their nets were routed again, and the worst
+path then ended on a kill net from bank 2 to the invalidation queue with
+94 ps of wire:
+
+.. code-block:: text
+
+   Startpoint: u_bank2.kill_count[2]$_SDFF_PP0_
+   Endpoint: u_invq.kill[21]$_SDFF_PP0_
+        1   35.49   97.21   38.94 1143.30 v rebuffer303670/Y (BUFx3_ASAP7_75t_SL)
+                   286.03   93.77 1237.07 v u_invq.kill[21]$_SDFF_PP0_/D (SDFHx4_ASAP7_75t_L)
+                                  -99.06   slack (VIOLATED)
+
+A second setup repair on the new routes (commit 79ec6aa) brought global
+route to -35.5 ps, and the layout routed, but it does not close (Table
+3): setup -17.3 ps after the repair of the routed layout, on bank 2 and 3
+line_valid registers, and 4 clock pins over 60 ps:
+
+.. code-block:: text
+
+   repair: 3 tree trunks over 60 ps: _028199__region1 clknet_5_17__f_clk clknet_0__028321_
+   repair: after repair, 4 clock pins over 60 ps {u_pool.g_lane[0].g_entry[0].u_entry_gate.u_cell_region1/GCLK 64.8} {clkbuf_leaf_0__028199__region1/A 65.3} {clkbuf_leaf_1__028199__region1/A 67.0} {clkbuf_leaf_71_clk/A 60.4}
+   u_bank3.line_valid[209]$_SDFF_PP0_/D (SDFHx3_ASAP7_75t_L) 1120.40 1137.70  -17.31 (VIOLATED)
+
+The repeaters of section 3 mend a trunk only where far loads lie on
+either side of a tree buffer; a gate copy's own output (GCLK) and a
+root-tree net with one far load are left over. The same layout without
+the second setup repair, with the route window widened to 100 ps in a
+build folder of its own, read -83.5 ps at global route, -13.7 ps routed
+and -2.5 ps after the repair, with clock slew 64.2 ps; the window is a
+guard against routing what does not converge, and was not widened in the
+flow.
+
+6 B0
+====
+
+The ECO of 653152c on R27 left 11 pins over 75 ps, up to 125 ps:
+
+.. code-block:: text
+
+   b0 eco: after, 0 hold endpoints and 11 slew pins failing in functional mode
+   load_slew409196/A                      75.00  125.35  -50.35 (VIOLATED)
+   load_slew416516/A                      75.00  123.88  -48.88 (VIOLATED)
+
+All lie in one spot of 35 x 32 um beside bank 2 (x 117 to 135 um, y 86
+to 94 um), where the slew repair put 273 buffers, against about 80 ECO
+cells in an average spot of that size: the buffers serve bank 2's
+row_dup, compare_req and rsp registers, the west fill data and the
+walker pool's protect bus, which now reaches every bank. Their own nets
+are short (net394702 has two pins 7 um apart) but were routed round the
+crowded spot, about 60 um with many vias. The slew pass on the routed
+wires ran once; it now repeats, with setup and hold repaired after each
+pass, until no pin is over the limit with the test ports free or in
+functional mode, or six passes have run (commit afcd68f). On R27 it ended
+after three passes:
+
+.. code-block:: text
+
+   b0 eco: slew pass 3, 0 pins over the limit, 0 with the test ports free
+   b0 eco: 2226 added, 1880 resized, 184 moved of 169508 cells, largest move 3.309 um
+
+On R28 the ECO of afcd68f was stopped in its first round, after its
+first detailed route left 87 router markers and its legalizer moved 50
+cells over 5 um, which it put back to their A0 places:
+
+.. code-block:: text
+
+   b0 eco: round 1, 5384 nets to route again
+   b0 eco: round 1, router DRC violations 87
+   b0 eco: 50 cells moved over 5 um, back to A0: _115649_ _115699_ _115734_ _142587_ _142589_
+
+No B0 is derived from an A0 that misses setup.
+
+7 Not run
+=========
+
+No whole sign-off run was made on R28, and no B0 is derived from it. The
+whole run on R27 was stopped after 38 minutes (section 4), when its die
+was found outside the frozen outline; its figures are not recorded in
+signoff.csv, which still holds R25's A0 and R16's B0. The protocol models
+were not run again; they hold neither bus errors nor the register hold
+(protocol document, decisions 8 and 9).
