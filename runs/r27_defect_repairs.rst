@@ -238,7 +238,20 @@ No B0 is derived from an A0 that misses setup.
 7 Not run
 =========
 
-No whole sign-off run was made on R28, and no B0 is derived from it. The
+The sign-off command's slack, electrical, placement and goals checks ran
+on R28 (``--only``, 32 minutes):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 72 s
+   FAIL  electrical   16 of 19 items passed, 1913 s
+         fail slew/func/SS: 12 pins over; worst load_slew478103/A 0.1229 ns (at most 0.1), u_pool.g_lane[2].g_entry[0].u_entry_gate.u_cell/SE 0.1117 ns (at most 0.1)
+   FAIL  slack        53 of 54 items passed, 1918 s
+         fail setup/func/SS: -0.009897 ns (at least 0), u_bank2.g_msr[3].la[0]$_DFF_P_/QN to u_bank2.line_valid[127]$_SDFF_PP0_/D; 39 of 50726 endpoints miss, by 0.1205 ns in all
+
+goals failed only for want of the bench's figures, which a run without
+the bench does not make. No whole sign-off run was made on R28, and no
+B0 is derived from it. The
 whole run on R27 was stopped after 38 minutes (section 4), when its die
 was found outside the frozen outline; its figures are not recorded in
 signoff.csv, which still holds R25's A0 and R16's B0. The protocol models

@@ -38,7 +38,9 @@ fa63fda): bench 16 of 16 runs, line and branch coverage 99.23% and
 formal` hold. A0 was laid out again within the outline fixed at RTL
 freeze (run R28, flow of commit 79ec6aa) and does not close: setup misses
 by 17.3 ps at SS after the repair of the routed layout, and 4 clock pins
-read over 60 ps, worst 67.0 ps (the flow's figures). No B0 is derived from
+read over 60 ps, worst 67.0 ps (the flow's figures). The sign-off
+command's slack and electrical checks on it (`--only`) read setup -9.9 ps
+at SS on 39 endpoints and 12 data pins over 100 ps, worst 122.9 ps. No B0 is derived from
 this A0: its ECO was stopped in the first round while A0 misses setup. On
 R27, the same RTL on a die 0.7 um wider than the frozen outline, A0 closed
 at +4.77 ps and the ECO (commit afcd68f) met every bound of B0.
@@ -55,8 +57,9 @@ sign-off come from the sign-off command on the same layout.
 
 | target | specification | A0 (R28, flow of 79ec6aa) | B0 |
 |---|---|---|---|
-| setup at SS, func | 833 ps, WNS at or above 0 | -17.31 ps, TNS -889 ps (flow; open) | not derived from R28 |
-| hold | 0 with 5 ps (A0), 10 ps (B0) uncertainty | +5.49 ps at FF (flow) | not derived |
+| setup at SS, func | 833 ps, WNS at or above 0 | -9.90 ps on 39 endpoints (sign-off); -17.31 ps, TNS -889 ps (flow); open | not derived from R28 |
+| hold | 0 with 5 ps (A0), 10 ps (B0) uncertainty | slack passes in every mode and corner (sign-off); +5.49 ps at FF (flow) | not derived |
+| data-net transition | 100 ps (A0), 75 ps (B0) | 12 pins over, worst 122.9 ps at SS (sign-off); open | not derived |
 | clock-net transition | 60 ps at every tree pin | 4 pins over, worst 67.0 ps at SS (flow; open) | clock tree kept from A0 |
 | router DRC | none | 0 markers (flow) | not derived |
 | outline | die 400.788 x 267.300 um, fixed at RTL freeze | 400.788 x 267.300 um, 56.18% at the first placement | outline of A0 |
