@@ -105,8 +105,8 @@ from a report, a review finding or a failing test, and must fit that
 outline. The macro clock gates (ca1642f) and the repairs of f092226,
 171a53e and 7ea3e4b, each for a failing test, changed it since; the
 repaired RTL synthesizes to 94,685 cells, 14,289.5 um2 (15,955.3 um2 with
-the scan growth), 56.18% of the frozen core, which the floorplan stage
-draws as fixed.
+the scan growth), which with the macros fill the frozen core to 56.18%;
+the floorplan stage draws that core as fixed.
 
 ## Use
 
@@ -129,10 +129,11 @@ check written here is also run once on a bad input from `tests/cases/`,
 the B0 disturbance check and the hand-off report included. The B0 ECO
 itself and its proofs, and the sign-off command's early run on the placed
 layout (about 15 minutes), are left to `make signoff`. In a clean clone
-with an empty HOME, CI passed all 29 steps at commit d252fe7 in 1,814 s,
-beside the constraint audits of the whole run R25 on A0, and rebuilt A0's
-repair DEF byte for byte as `make signoff` had (the landed run at 8737d9d,
-one line of 30 steps with the early run, took 3,730 s).
+with an empty HOME, CI passed all 31 steps at commit 6588070 in 1,621 s,
+beside the sign-off command's slack and electrical checks on R28, and
+rebuilt A0's repair DEF byte for byte as the build of that commit had;
+the function line, coverage included, took 557 s for its sign-off call.
+Later commits change documents and pending rows only.
 
 `make signoff` rebuilds both revisions from a clean checkout: A0 to GDS,
 the B0 ECO on A0's routed database, and the hand-off views of both. It
