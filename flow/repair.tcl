@@ -143,8 +143,37 @@ proc trade_places {latch stage} {
     return $changed
 }
 
-proc route_changed_nets {nets label} {
+# Master, place and orientation of every cell, taken before an edit
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+# Nets on every cell that is new, resized or moved since the snapshot:
+# legalizing a new or larger cell can move its neighbours
+proc nets_of_changed_cells {snapshot} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name] &&
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] eq [dict get $snapshot $name]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict values $nets
+}
+
+proc route_changed_nets {nets label {snapshot {}}} {
     global report_dir route_end_iteration
+    if {[dict size $snapshot]} {
+        set nets [lsort -unique [concat $nets [nets_of_changed_cells $snapshot]]]
+    }
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -253,11 +282,28 @@ proc slow_trunks {aim} {
     return $found
 }
 
+# A slow trunk with no load beyond the reach is slow for its driver's
+# strength: a gate copy of ICGx4DC drove two leaf buffers 29 and 43 um
+# away at 64.8 ps (run R28). Its driver takes the strongest cell of its
+# kind, and every net on the driver is routed again.
+proc upsize_driver {driver} {
+    global clock_upsize_cells
+    set master [[$driver getMaster] getName]
+    foreach {pattern target} $clock_upsize_cells {
+        if {![string match $pattern $master] || $master eq $target} continue
+        $driver swapMaster [[ord::get_db] findMaster $target]
+        puts "repair: [$driver getName] from $master to $target"
+        return [lmap iterm [$driver getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm getNet } else continue }]
+    }
+    return {}
+}
+
 set dbu [expr {double([$block getDefUnits])}]
 set repeater_master [[ord::get_db] findMaster $clock_repeater_cell]
 set trunks [slow_trunks $clock_slew_aim]
 puts "repair: [llength $trunks] tree trunks over $clock_slew_aim ps: [lmap net $trunks {$net getName}]"
 if {[llength $trunks]} {
+    set snapshot [cell_snapshot]
     global_route -start_incremental
     set changed {}
     foreach net $trunks {
@@ -268,6 +314,10 @@ if {[llength $trunks]} {
             if {![$iterm isInputSignal]} continue
             lassign [inst_centre [$iterm getInst]] lx ly
             lappend loads [list $iterm $lx $ly [expr {abs($lx - $x) + abs($ly - $y)}]]
+        }
+        if {![llength [lmap load $loads { if {[lindex $load 3] > $clock_repeater_reach} { set load } else continue }]]} {
+            lappend changed {*}[upsize_driver $driver]
+            continue
         }
         foreach side {-1 1} {
             set group [lmap load $loads {
@@ -297,10 +347,89 @@ if {[llength $trunks]} {
     }
     detailed_placement
     global_connect
-    route_changed_nets [lsort -unique $changed] clock_slew
+    route_changed_nets [lsort -unique $changed] clock_slew $snapshot
     read_constraints
     extract
     puts "repair: after the repeaters, [llength [slow_trunks $clock_slew_aim]] tree trunks over $clock_slew_aim ps"
+}
+
+# ----------------------------------------------------------------------
+# Useful skew at the failing endpoints
+# ----------------------------------------------------------------------
+
+# The routed tree clocks gated registers later than free ones: in R28 a
+# bank's snoop_compare_la registers, behind their gate and one more leaf
+# buffer, were clocked at 420 ps and the line_valid registers that they
+# reach through 32 gates of SLVT logic at 323 ps, and the setup repair of
+# the routed layout found nothing left to size on those paths. A register
+# whose D misses setup, and whose own output paths have at least
+# useful_skew_out_min of slack, is moved from its leaf net to a buffer
+# fed from that net, one buffer for the chosen registers of each leaf
+# net, placed at their centre. Their clock comes later by one cell; hold
+# into them is repaired in round 2 with every other hold path.
+proc useful_skew_registers {} {
+    global slow_corner useful_skew_aim useful_skew_out_min useful_skew_limit
+    set paths [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count $useful_skew_limit \
+                   -endpoint_path_count 1 -slack_max $useful_skew_aim]
+    set chosen {}
+    set seen {}
+    foreach path $paths {
+        set inst [get_property [get_property $path endpoint] instance]
+        set name [get_full_name $inst]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set dbinst [sta::sta_to_db_inst $inst]
+        if {![scan_register $dbinst] || [first_stage $dbinst]} continue
+        set clock_net [pin_net $dbinst CLK]
+        set driver [net_driver $clock_net]
+        if {[lindex $driver 0] ne "inst" || ![string match BUF* [[[lindex $driver 1] getMaster] getName]]} continue
+        set out [find_timing_paths -path_delay max -scenes $slow_corner -from $inst -group_path_count 1]
+        if {[llength $out] && [get_property [lindex $out 0] slack] < $useful_skew_out_min} continue
+        dict lappend chosen [$clock_net getName] $dbinst
+    }
+    return $chosen
+}
+
+set setup_before [corner_slack max $slow_corner]
+set chosen [useful_skew_registers]
+set skew_master [[ord::get_db] findMaster $useful_skew_cell]
+puts "repair: useful skew, [llength [concat {*}[dict values $chosen]]] registers on [dict size $chosen] leaf nets, setup before $setup_before ps"
+if {[dict size $chosen]} {
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    set changed {}
+    set index 0
+    dict for {net_name registers} $chosen {
+        set net [$block findNet $net_name]
+        set name "useful_skew_$index"
+        set buffer [odb::dbInst_create $block $skew_master $name]
+        set output [odb::dbNet_create $block "${name}_clk"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set xs {}
+        set ys {}
+        foreach register $registers {
+            set iterm [$register findITerm CLK]
+            $iterm disconnect
+            $iterm connect $output
+            lassign [inst_centre $register] rx ry
+            lappend xs $rx
+            lappend ys $ry
+        }
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $buffer setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        lappend changed $net $output
+        incr index
+    }
+    detailed_placement
+    global_connect
+    route_changed_nets [lsort -unique $changed] useful_skew $snapshot
+    read_constraints
+    extract
+    puts "repair: useful skew, setup after [corner_slack max $slow_corner] ps"
 }
 
 # ----------------------------------------------------------------------
@@ -326,6 +455,89 @@ repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $h
     -design_args [list -case_ports -slew_margin $repair_slew_margin -cap_margin $cap_margin]
 set_dont_use $hold_cells
 read_constraints
+extract
+
+# ----------------------------------------------------------------------
+# Drivers of the nets still over the slew limit
+# ----------------------------------------------------------------------
+
+# The repair of the routed layout buffers a slow net at its far end, and
+# the router may then take the net round a crowded spot: a BUFx2 drove a
+# net of 48 um that routed to 112 um and read 133 ps at its load, with
+# the test ports free, after four rounds (run R28 with useful skew). The
+# edits after the repeaters also move clock slews a little (a gate copy's
+# clock pin read 60.09 ps in the same trial). The driver of each net still
+# over its limit, data or clock, takes the next cell up its ladder, its
+# nets are routed again, and this repeats.
+proc slew_violators {} {
+    free_test_ports
+    with_output_to_variable text { report_check_types -max_slew -violators -verbose }
+    read_constraints
+    set found {}
+    foreach {all pin limit slew} [regexp -all -inline \
+            {Pin (\S+) [\^v] \(corner \S+\)\s+max slew\s+([-0-9.]+)\s+slew\s+([-0-9.]+)} $text] {
+        lappend found [list $pin $limit $slew]
+    }
+    if {[llength $found] != [regexp -all {VIOLATED} $text]} {
+        error "repair: [regexp -all {VIOLATED} $text] slew violations reported, [llength $found] read"
+    }
+    return $found
+}
+
+proc next_size {master} {
+    global repair_slew_ladders
+    if {![regexp {^(.+)(_ASAP7_75t_[A-Z]+)$} $master all size flavour]} { return {} }
+    foreach ladder $repair_slew_ladders {
+        set at [lsearch -exact $ladder $size]
+        if {$at >= 0 && $at + 1 < [llength $ladder]} { return [lindex $ladder [expr {$at + 1}]]$flavour }
+    }
+    return {}
+}
+
+for {set pass 1} {$pass <= $repair_slew_passes} {incr pass} {
+    set violators [slew_violators]
+    set clock_count 0
+    foreach entry $violators {
+        set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} [lindex $entry 0]]]]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { incr clock_count }
+    }
+    puts "repair: slew pass $pass, [llength $violators] pins over their limit with the test ports free, $clock_count on clock nets"
+    if {![llength $violators]} break
+    set drivers {}
+    foreach entry $violators {
+        set pin [lindex $entry 0]
+        set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        if {![llength $driver]} { puts "repair: $pin has no cell driver"; continue }
+        set inst [sta::sta_to_db_inst [get_property [lindex $driver 0] instance]]
+        dict set drivers [$inst getName] $inst
+    }
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    set changed {}
+    dict for {name inst} $drivers {
+        set master [[$inst getMaster] getName]
+        set target [next_size $master]
+        if {$target eq ""} {
+            puts "repair: $name ($master) has no stronger cell on a ladder"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        puts "repair: $name from $master to $target"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend changed [$iterm getNet] }
+        }
+    }
+    if {![llength $changed]} {
+        global_route -end_incremental
+        break
+    }
+    detailed_placement
+    global_connect
+    route_changed_nets [lsort -unique $changed] slew_pass_$pass $snapshot
+    read_constraints
+    extract
+}
 
 # ----------------------------------------------------------------------
 # Fill, check and save

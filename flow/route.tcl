@@ -43,22 +43,13 @@ report_stage_figures route_global_first $start
 set_effort $route_repair_effort
 global_route -start_incremental
 repair_timing -setup
+set setup_repaired [corner_slack max $slow_corner]
+puts "route: setup after the repair on global routes $setup_repaired ps"
 lassign [repair_hold] hold_count hold_area
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 puts [format "route: hold repair on global routes added %d cells, %.1f um2" $hold_count $hold_area]
-
-# Legalizing the hold cells moves cells, and their nets are routed again,
-# which can lengthen a critical route: with the frozen outline a kill net
-# from bank 2 to the invalidation queue took 94 ps of wire, and setup fell
-# from -24 to -84 ps. Setup is repaired once more on the new routes.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $congestion_report
 set_effort normal
 
 estimate_parasitics -global_routing
@@ -66,10 +57,17 @@ set figures [report_stage_figures route_global $start]
 report_wire_length -summary -global_route
 save_stage route_global
 
-# Detailed routing only from a global route that fits and nearly meets setup
-set setup [dict get $figures setup_wns_ss]
-if {$setup < -$route_setup_window} {
-    error "route: setup at global route is $setup ps, beyond the window of $route_setup_window ps"
+# Detailed routing only from a global route that fits and nearly meets
+# setup. The window judges setup after the setup repair, before the hold
+# cells. Legalizing the hold cells moves cells, and the incremental global
+# route of their nets can read far worse than the detailed route makes
+# them: within the frozen outline a kill net from bank 2 to the
+# invalidation queue read 94 ps of wire and setup -83.5 ps there, and the
+# same database routed to -13.7 ps (run R28). A second setup repair on
+# those routes brought global route to -35.5 ps but the routed layout to
+# -21.9 ps, so it is not made.
+if {$setup_repaired < -$route_setup_window} {
+    error "route: setup after the repair on global routes is $setup_repaired ps, beyond the window of $route_setup_window ps"
 }
 
 # ----------------------------------------------------------------------

@@ -384,6 +384,18 @@ set cts_max_slew      40
 set clock_slew_aim        60
 set clock_repeater_reach  50.0
 set clock_repeater_cell   BUFx24_ASAP7_75t_L
+# A slow tree net without far loads: its driver's cell pattern and the
+# strongest cell of that kind
+set clock_upsize_cells    {ICG* ICGx8DC_ASAP7_75t_L BUFx* BUFx24_ASAP7_75t_L}
+
+# Useful skew on the routed layout: registers whose D slack at SS is below
+# the aim and whose own output paths keep at least useful_skew_out_min
+# (ps) take a buffer of their own behind their leaf buffer. A BUFx12
+# stage with up to 30 loads takes about 40 ps at SS (run R28).
+set useful_skew_aim      0
+set useful_skew_out_min  45
+set useful_skew_limit    2000
+set useful_skew_cell     BUFx12_ASAP7_75t_L
 
 # Clock gates stand early in their subtrees, up to 230 ps ahead of the
 # registers that drive their enables, and those enable paths bound setup at
@@ -440,11 +452,21 @@ set final_stage         repair
 # Ports that case analysis holds constant in every mode, whose nets
 # sign-off still judges for slew
 set repair_test_ports   {scan_en test_mode}
-set repair_limit_rounds 2
+set repair_limit_rounds 4
 
 # Data nets are repaired 25% under the 100 ps limit, to B0's 75 ps, so that
 # B0's change needs few edits (specification, section 8.5)
 set repair_slew_margin  25
+
+# Drivers of nets still over their limit after the repair, data or clock,
+# step up these ladders, at most this many times
+set repair_slew_ladders {
+    {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
+    {ICGx2p67DC ICGx4DC ICGx5p33DC ICGx6p67DC ICGx8DC}
+}
+set repair_slew_passes  3
 
 # ----------------------------------------------------------------------
 # Floorplan check
