@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
-.. r27_defect_repairs.rst: RTL repairs, scan guard and the layout after them
+.. r27_defect_repairs.rst: RTL repairs, scan guard and the layouts after them
 .. ----------------------------------------------------------------------
 
-==============================================================
-R27 and R28: RTL repairs, the scan guard and their layouts
-==============================================================
+===================================================================
+R27 to R29: RTL repairs, the scan guard and their layouts
+===================================================================
 
 1 Faults and tests
 ==================
@@ -235,8 +235,87 @@ cells over 5 um, which it put back to their A0 places:
 
 No B0 is derived from an A0 that misses setup.
 
-7 Not run
-=========
+7 A0 closed within the frozen outline (R29)
+==========================================
+
+R28's worst paths ran from a bank's snoop_compare_la and g_msr la
+registers through 32 gates of SLVT logic to its line_valid registers. The
+launch clock passed the bank's snoop-compare gate and one more leaf
+buffer (420 ps at SS), the capture clock only the free tree (323 ps):
+97 ps of skew against a path that the repair of the routed layout could
+no longer size. A read of R28's repair database with a script of its own
+(not committed) found 282 endpoints under 5 ps on 97 leaf nets; on most
+of them the registers' own output paths had 30 to 70 ps to spare, and
+hold into them 9 to 21 ps at FF.
+
+The flow of commit 019e869 changes three things:
+
+- **Global route.** The second setup repair after the hold cells (commit
+  79ec6aa) is dropped. The route window now judges setup after the
+  setup repair on global routes, before the hold cells (-14.93 ps in
+  R29). Legalizing the hold cells read -83.5 ps on the incremental global
+  routes, and the same database routed to -13.65 ps.
+- **Useful skew on the routed layout.** A register whose D misses setup
+  and whose own output paths keep at least 45 ps takes a BUFx12 of its
+  own behind its leaf buffer, placed at the centre of the registers that
+  it takes: 66 registers on 21 leaf nets, setup from -13.59 to -11.11 ps
+  before the repair rounds. Hold into them is repaired with every other
+  hold path.
+- **Drivers and limits.** A slow tree net with no load beyond the
+  repeaters' reach gets the strongest driver of its kind: two gate copies
+  from ICGx4DC to ICGx8DC, one tree buffer from BUFx12 to BUFx24. The
+  limit round runs four times instead of two. After the last repair, the
+  driver of each net still over its limit steps up a ladder of sizes
+  (one BUFx2 to BUFx3). Every edit's legalization moves neighbours, and
+  their nets are routed again with the edited ones.
+
+The route stage rebuilt the trial database of section 5 exactly (-83.51
+ps at global route, -13.65 ps routed). The repair stage's log:
+
+.. code-block:: text
+
+   repair: 3 tree trunks over 60 ps: _028199__region1 _028204__region1 clknet_5_17__f_clk
+   repair: u_pool.g_lane\[0\].g_entry\[0\].u_entry_gate.u_cell_region1 from ICGx4DC_ASAP7_75t_L to ICGx8DC_ASAP7_75t_L
+   repair: useful skew, 66 registers on 21 leaf nets, setup before -13.59 ps
+   repair: useful skew, setup after -11.11 ps
+   repair: round 1, 2 slew violations with the test ports free
+   repair: load_slew244371 from BUFx2_ASAP7_75t_SL to BUFx3_ASAP7_75t_SL
+   repair: slew pass 2, 0 pins over their limit with the test ports free, 0 on clock nets
+   repair: after repair, 0 clock pins over 60 ps
+   figures: repair setup_wns_ss     0.62
+   figures: repair hold_wns_ff      5.72
+   figures: repair clock_slew_max   58.8
+
+.. table:: Table 4. R28 and R29 after the repair of the routed layout (flow figures)
+
+   ================================ ============= =============
+   figure                           R28           R29
+   ================================ ============= =============
+   setup at global route (ps)       -35.54        -83.51
+   setup after routing (ps)         -21.92        -13.65
+   setup after repair (ps)          -17.31        +0.62
+   setup TNS after repair (ps)      -889          0
+   hold at FF after repair (ps)     +5.49         +5.72
+   worst clock slew (ps)            67.0          58.8
+   slew violations, test ports free 16            0
+   router DRC violations            0             0
+   standard cells                   158,110       157,663
+   instances with taps              169,705       169,258
+   ================================ ============= =============
+
+Two repair trials on copies of the routed databases came first. On R28's
+routed database (with the second setup repair), useful skew took 172
+registers and gave -4.55 ps. On the trial database of section 5, it
+gave +1.02 ps, with one clock pin at 60.1 ps and two data pins over 100
+ps with the test ports free: a BUFx2 drove a net of 48 um that routed to
+112 um. A further trial took tree nets from 57 ps instead of 60; a
+repeater then took a single far load of a bank's input gate and put a
+BUFx24's input in place of a BUFx12's, and the clock slew rose to 63.6
+ps. So the aim stays at 60 ps, and clock pins over the limit after the
+repairs step up the same ladder as data drivers do.
+
+8 Sign-off of R28 (in part)
+===========================
 
 The sign-off command's slack, electrical, placement and goals checks ran
 on R28 (``--only``, 32 minutes):
@@ -251,9 +330,124 @@ on R28 (``--only``, 32 minutes):
 
 goals failed only for want of the bench's figures, which a run without
 the bench does not make. No whole sign-off run was made on R28, and no
-B0 is derived from it. The
-whole run on R27 was stopped after 38 minutes (section 4), when its die
-was found outside the frozen outline; its figures are not recorded in
-signoff.csv, which still holds R25's A0 and R16's B0. The protocol models
-were not run again; they hold neither bus errors nor the register hold
-(protocol document, decisions 8 and 9).
+B0 is derived from it. The whole run on R27 was stopped after 38 minutes
+(section 4), when its die was found outside the frozen outline.
+
+9 Whole sign-off of R29's A0
+============================
+
+``signoff run signoff/pwc.toml -j 7 --record`` on the A0 of R29 (flow of
+019e869) took 2 h 7 min and wrote its figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 2409 s
+   PASS  electrical   19 of 19 items passed, 2376 s
+   PASS  clocks       24 of 24 items passed, 7212 s
+   FAIL  constrained  25 of 26 items passed, 7212 s
+         fail port_hold: 1 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): rst_n
+   FAIL  sdc          32 of 33 items passed, 7214 s
+         fail input_delay/func: rst_n: no [[timing.port]] gives input_ns (the SDC has [0, 0] ns against the mean clock arrival at SS)
+   SIGNOFF FAIL pwc (not signed off): 26 passed; failed: sdc, constrained; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +6.92 ps at SS (u_bank2.g_msr[0].la[8] to
+u_bank2.line_valid[116]) and hold +5.06 ps; rst_n to axi_arvalid has
++98.3 ps as an output path at SS. Every data pin is under 100 ps (worst
+89.8 ps), and the register clock pins under 60 ps at TT (worst 33.4 ps).
+The other passed checks are lock, size, design, structure, bench,
+placement, grid, coverage, equiv, rtl, lvs, crossings, power, macros,
+parasitics, corners, ir, gatesim, mutants, drc, exceptions, routing and
+goals; coverage and mutants read 99.229% lines, 99.105% branches, 28 of
+30 and 19 of 20.
+
+The two failures share one cause. Since the ARVALID repair rst_n also
+gates axi_arvalid, and commit 0fa11ff left that path to the ordinary clk
+timing, with the bound on rst_n naming only register data pins (section
+2). rst_n then has a clocked path without a port budget, and its hold is
+cut. R25, whose bound took every rst_n path, passed both checks. A bound
+on every rst_n path is the repair: one period from the pin, which needs
+an input delay for rst_n without the mean clock arrival that the port
+budgets carry (about 400 ps; with it, a trial of 0fa11ff read -289 ps on
+the ARVALID path). The path is 255 ps from pin to pin at SS in R29, so
+it would meet one period less the AXI output budget (375 ps). The
+constraints are read by every stage, from synthesis on, so the change
+needs a new A0 and a new whole run; neither was made. The failures stand
+as pending rows pwc:sdc and pwc:constrained.
+
+10 B0 on R29
+============
+
+The B0 ECO ran on the repair database of R29 (``make b0``). Before it,
+A0 under B0's constraints failed no hold endpoint at 10 ps and read 991
+pins over 75 ps in functional mode and 3,670 with the test ports free.
+
+**ECO of afcd68f.** The slew repair of the first round resized 1,628
+cells and put 1,711 buffers; setup repair then found 1,483 endpoints
+under A0's reading. The first round routed with 69 router markers and
+the second with 2,381, nearly all at two spots 30 x 20 um at the mouth
+of the macro channel between bank 2's data macros (x 160 to 190 um, y
+85 to 105 um, and its mirror at y 165 to 190 um), where A0's cells
+already fill 79% and 72% of the area and the router found more nets than
+tracks. The slew pass that followed stopped in the legalizer:
+
+.. code-block:: text
+
+   b0 eco: round 2, router DRC violations 2381
+   b0 eco: 3 cells moved over 5 um, back to A0: load_slew234289 rebuffer292544 rebuffer427181
+   [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+**Driver steps, SLVT to LVT.** Each buffer or inverter that drove a pin
+over the repair's aim (67.5 ps) first took the next size up the repair
+stage's ladder, an SLVT one in LVT, four passes in each mode, before the
+slew repair buffered the rest. The first round then put 686 buffers
+(against 1,711) and both rounds routed without a marker, but setup read
+-89.8 ps once routed, and -317 ps after the first slew pass, whose count
+of pins over the limit rose from 59 to 101 in the second. The run was
+stopped there:
+
+.. code-block:: text
+
+   b0 eco: round 1, test ports free, driver pass 1, 7389 pins over 67.5 ps, 1238 drivers one size up
+   b0 eco: round 1, router DRC violations 0
+   [INFO RCX-0910] Routed: setup slack -89.792, total -6811.923, hold slack 3.118, pins at or over limits 80.
+   b0 eco: slew pass 1, 59 pins over the limit, 59 with the test ports free
+   [INFO RCX-0910] Routed: setup slack -316.847, total -21286.270, hold slack 3.077, pins at or over limits 122.
+
+**Driver steps in their own flavour.** The same steps with each driver
+kept in its threshold flavour gave 676 buffers in the first round, 44
+and 41 router markers in the two rounds, and setup -111.7 ps once
+routed; the run was stopped there:
+
+.. code-block:: text
+
+   b0 eco: round 2, router DRC violations 41
+   [INFO RCX-0910] Routed: setup slack -111.729, total -20558.072, hold slack 3.105, pins at or over limits 65.
+
+Neither variant is committed: the ECO stays as of afcd68f, and no B0 is
+derived from R29. The ECO meets B0's slew limit by adding or enlarging
+drivers on about 5,000 nets, and A0 keeps +0.62 ps of setup in the
+flow's reading, so each such change on a near-critical path lands below
+the floor that the ECO repairs to (A0's own reading, here 0). R27's A0
+had +4.77 ps, and the ECO of afcd68f met every bound on it. The three
+logs were read for their round figures; the endpoints that failed in
+the routed B0 readings were not listed.
+
+11 Not run
+==========
+
+- **Whole sign-off of B0**, and any sign-off check of B0 on R29: there
+  is no B0 of R29. runs/signoff.csv keeps R16's B0 figures.
+- **A new A0 with every rst_n path bounded** (section 9). A trial flow
+  with that bound, in a build folder of its own, was started and is not
+  recorded here.
+- **Clean-clone CI at 019e869.** The layout steps that the flow change
+  touches ran in the build of R29: the route gate (setup +0.62 ps, hold
+  +5.72 ps at FF, 0 markers), the first-stage check (none of 2 lockup
+  latches and 16 scan outputs takes a first stage), the floorplan check,
+  the Vt mix (SLVT 20.06%, limit 25%) and the hold-cell area (7,107
+  cells, 2.01% of cell area, limit 7%) passed. The own clock-slew check
+  read 59.9 ps worst at SS in func, shift and capture (limit 60 ps).
+- **Hand-off views** of R29 (``make handoff``): the tables of doc/handoff
+  and the integration notes still describe R24 and R26.
+- **Protocol models**: they hold neither bus errors nor the register
+  hold (protocol document, decisions 8 and 9), and were not run again.

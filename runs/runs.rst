@@ -49,13 +49,15 @@ macros included. Overflow and DRC count only once routing runs.
    R26   653152c  B0 ECO      16         +0.77     0         +7.50 FF  0      0     n/a        168,704
    R27   f7f38b6  repair      16         +4.77     0         +5.47 FF  0      0     n/a        169,508
    R28   79ec6aa  repair      16         -17.31    -0.889    +5.49 FF  0      0     n/a        169,705
+   R29   019e869  repair      16         +0.62     0         +5.72 FF  0      0     n/a        169,258
    ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
 
-R27 and R28 are recorded in r27_defect_repairs.rst: R27 is the first
+R27 to R29 are recorded in r27_defect_repairs.rst: R27 is the first
 layout of the repaired RTL, on a die that the floorplan stage still sized
 from the new area (0.7 um wider than the frozen outline), with its trials
 on the clock slew and the B0 ECO; R28 is the same RTL within the frozen
-outline, which does not close. Their rows give the flow's figures.
+outline, which does not close; R29 closes it with useful skew and driver
+steps on the routed layout. Their rows give the flow's figures.
 R20 to R23 are recorded in r20_release11.rst: R20 the sign-off power
 check before and after the macro clock gates (its row gives the flow's
 figures of the first layout with the gates, A1), R21 the layout trials A1
