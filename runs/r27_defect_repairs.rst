@@ -438,15 +438,29 @@ the routed B0 readings were not listed.
 - **Whole sign-off of B0**, and any sign-off check of B0 on R29: there
   is no B0 of R29. runs/signoff.csv keeps R16's B0 figures.
 - **A new A0 with every rst_n path bounded** (section 9). A trial flow
-  with that bound, in a build folder of its own, was started and is not
+  in a build folder of its own gave rst_n an input delay on the clock
+  alone and bounded every rst_n path to one period. Synthesis then gave
+  94,155 cells (against 94,653) and another placement, and the route
+  stage stopped at its window:
+
+  .. code-block:: text
+
+     figures: cts setup_wns_ss     1.00
+     Error: route.tcl, 71 route: setup after the repair on global routes is -54.92 ps, beyond the window of 40 ps
+
+  The constraint is therefore not committed. The sign-off command's
+  sdc, constrained, exceptions and slack checks on R29's layout with
+  that constraint were started in a checkout of their own and are not
   recorded here.
-- **Clean-clone CI at 019e869.** The layout steps that the flow change
-  touches ran in the build of R29: the route gate (setup +0.62 ps, hold
-  +5.72 ps at FF, 0 markers), the first-stage check (none of 2 lockup
-  latches and 16 scan outputs takes a first stage), the floorplan check,
-  the Vt mix (SLVT 20.06%, limit 25%) and the hold-cell area (7,107
-  cells, 2.01% of cell area, limit 7%) passed. The own clock-slew check
-  read 59.9 ps worst at SS in func, shift and capture (limit 60 ps).
+- **Whole sign-off with the own checks** (``make signoff``): the sign-off
+  command's whole run on A0 and ``make own-checks`` ran apart. The own
+  checks of A0 all passed on R29: reserved M7 stripes, clock slew (59.9
+  ps worst at SS in each mode, limit 60 ps), hold-cell area (2.01%),
+  B0 share (466 instances fail under B0's limits, 1% allowed is 1,693),
+  floorplan (62.65% after repair, ceiling 66%), scan shift, four-state
+  reset and Vt mix (SLVT 20.32%). A clean clone of 3500b65 with an empty
+  HOME passed CI's 31 steps in 1,651 s and rebuilt R29's repair DEF byte
+  for byte.
 - **Hand-off views** of R29 (``make handoff``): the tables of doc/handoff
   and the integration notes still describe R24 and R26.
 - **Protocol models**: they hold neither bus errors nor the register

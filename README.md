@@ -37,7 +37,8 @@ and branch coverage 99.23% and 99.11%, mutants 28 of 30 and 19 of 20 in
 control; the proofs of `make formal` hold. A0 was laid out again within
 the outline fixed at RTL freeze (run R29, flow of commit 019e869): setup
 +0.62 ps at SS after the repair of the routed layout, hold +5.72 ps at
-FF, worst clock pin 58.8 ps, no router marker (the flow's figures).
+FF, worst clock pin 58.8 ps, no router marker (the flow's figures), and
+every own check of `make own-checks` passes on it.
 The whole sign-off run on this A0 (`signoff run signoff/pwc.toml --record`,
 2 h 7 min) gave **SIGNOFF FAIL**: 26 checks passed, among them slack
 (setup +6.92 ps, hold +5.06 ps), electrical, clocks, lvs, drc, routing,
@@ -144,11 +145,10 @@ check written here is also run once on a bad input from `tests/cases/`,
 the B0 disturbance check and the hand-off report included. The B0 ECO
 itself and its proofs, and the sign-off command's early run on the placed
 layout (about 15 minutes), are left to `make signoff`. In a clean clone
-with an empty HOME, CI passed all 31 steps at commit 6588070 in 1,621 s;
-the function line, coverage included, took 557 s for its sign-off call.
-The flow changed at 019e869, and no clean-clone run was made at it; the
-layout steps that the change touches (route gate, first stages,
-floorplan, Vt mix, hold-cell area) passed in the build of run R29.
+with an empty HOME, CI passed all 31 steps at commit 3500b65 in 1,651 s
+and rebuilt R29's repair DEF byte for byte; the function line, coverage
+included, took 586 s for its sign-off call. Later commits change
+documents only.
 
 `make signoff` rebuilds both revisions from a clean checkout: A0 to GDS,
 the B0 ECO on A0's routed database, and the hand-off views of both. It
