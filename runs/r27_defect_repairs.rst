@@ -432,6 +432,25 @@ had +4.77 ps, and the ECO of afcd68f met every bound on it. The three
 logs were read for their round figures; the endpoints that failed in
 the routed B0 readings were not listed.
 
+Two trials of the repair stage on copies of R29's routed database, in
+build folders of their own, looked for more setup in A0 before the ECO;
+neither is committed:
+
+.. table:: Table 5. Repair-stage trials on R29's routed database (flow figures)
+
+   ============================================== ========== ========== ===========
+   trial                                          setup (ps) hold FF    clock slew
+   ============================================== ========== ========== ===========
+   R29 as built                                   +0.62      +5.72      58.8
+   limit rounds against 75 ps with a 10% margin,  -13.61     +5.72      59.3
+   and setup repaired to a 5 ps margin
+   setup repaired to a 5 ps margin alone          +0.21      +5.73      60.0
+   ============================================== ========== ========== ===========
+
+Repairing A0's data nets to B0's limit on the routed wires costs 14 ps of
+setup, and the routed setup repair finds no more than R29 has. More
+setup in A0 would have to come before routing.
+
 11 Not run
 ==========
 
