@@ -469,8 +469,10 @@ setup in A0 would have to come before routing.
 
   The constraint is therefore not committed. The sign-off command's
   sdc, constrained, exceptions and slack checks on R29's layout with
-  that constraint were started in a checkout of their own and are not
-  recorded here.
+  that constraint ran in a checkout of their own: slack passed apart
+  from that checkout's stale pending row pwc:slack, and the run was
+  stopped after 2 h 36 min, before the audits of sdc, constrained and
+  exceptions had ended.
 - **Whole sign-off with the own checks** (``make signoff``): the sign-off
   command's whole run on A0 and ``make own-checks`` ran apart. The own
   checks of A0 all passed on R29: reserved M7 stripes, clock slew (59.9
