@@ -285,9 +285,22 @@ and KILL_MARKER for a snoop that found nothing. It then writes one
 invalidation for each killed copy (one for a parity error), each carrying
 ``cpl_created`` as sampled on the kill bus cycle, and for a marker reports the
 snoop's ID, its response bits and the count of invalidations written up to and
-including its own. An invalidation is presented when ``cpl_accepted`` has
-reached its recorded count. ``pwc_snoop`` presents a response when the count
-of accepted invalidations has reached its marker's count.
+including its own.
+
+The counts are eight bits wide and are compared by the sign of their
+difference, which is right only while fewer than 128 lie between them. A
+count is therefore judged once, in the cycle in which the accepted count
+reaches it, and the result is kept. A release pointer walks the invalidation
+queue in order, one entry a cycle, and passes an entry in the cycle in which
+``cpl_accepted`` reaches its recorded count. Every entry behind the pointer is
+presented in turn, however many completions are accepted meanwhile.
+``pwc_snoop`` keeps a reached flag for each snoop slot, set in the cycle in
+which the count of accepted invalidations reaches the slot's count and held
+until the slot is freed, and presents a response in order once its flag is
+set. A recorded count lies at most 33 completions, or 35 invalidations, ahead
+of the accepted count when it is taken, and the accepted counts step by at
+most one a cycle, so each difference turns from negative to zero while the
+sign still reads it.
 
 5.5 Fill
 --------

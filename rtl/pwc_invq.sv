@@ -42,6 +42,8 @@ module pwc_invq
   // Queue pointers and occupancy
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W-1:0] release_ptr;
+  logic             release_step;
   logic [PTR_W-1:0] used;
   logic [PTR_W:0]   committed;
   logic             room;
@@ -262,7 +264,6 @@ module pwc_invq
   logic                          read_issue;
   logic [91:0]                   read_word;
   logic [INVQ_DEPTH-1:0][SEQ_W-1:0] entry_cpl;
-  logic [SEQ_W-1:0]              head_wait;
 
   assign write_addr = write_ptr[ADDR_W-1:0];
   assign read_addr  = read_ptr[ADDR_W-1:0];
@@ -300,6 +301,7 @@ module pwc_invq
     if (rst_core) begin
       write_ptr    <= '0;
       read_ptr     <= '0;
+      release_ptr  <= '0;
       inv_created  <= '0;
       inv_accepted <= '0;
     end else begin
@@ -309,6 +311,9 @@ module pwc_invq
       end
       if (read_issue) begin
         read_ptr <= read_ptr + 1'b1;
+      end
+      if (release_step) begin
+        release_ptr <= release_ptr + 1'b1;
       end
       if (tlb_inv_valid && tlb_inv_ready) begin
         inv_accepted <= inv_accepted + 1'b1;
@@ -372,25 +377,39 @@ module pwc_invq
   logic        read_back;
   logic [1:0]  out_count;
 
-  // The head's completion count is kept in a register of its own, so that
-  // the read decision starts from a flop. An entry written in this cycle
-  // at the next head address passes straight in.
-  logic [ADDR_W-1:0] head_addr_next;
-  logic [SEQ_W-1:0]  head_cpl;
+  // Release pointer: the entries from the read pointer up to it have seen
+  // cpl_accepted reach their recorded count, and stay released however
+  // many completions are accepted afterwards. It examines one entry at a
+  // time, in queue order, and steps when the entry's count is reached.
+  // Counts along the queue never fall and cpl_accepted steps by at most
+  // one a cycle, so the examined entry is reached at a difference of zero,
+  // and the entries behind it lie at most one step past their own counts
+  // when their turn comes: the eight-bit difference is read only while
+  // fewer than 128 completions separate it from the entry's count (at most
+  // the 33 that the completion lanes and the port hold).
+  // The examined entry's count is kept in a register of its own, so that
+  // the release decision starts from a flop. An entry written in this
+  // cycle at the next examined address passes straight in.
+  logic [ADDR_W-1:0] release_addr;
+  logic [ADDR_W-1:0] release_addr_next;
+  logic [SEQ_W-1:0]  release_cpl;
+  logic [SEQ_W-1:0]  release_wait;
 
-  assign head_addr_next = read_issue ? read_addr + ADDR_W'(1) : read_addr;
+  assign release_addr      = release_ptr[ADDR_W-1:0];
+  assign release_addr_next = release_step ? release_addr + ADDR_W'(1) : release_addr;
 
   always_ff @(posedge clk) begin
-    if (stage_write && write_addr == head_addr_next) begin
-      head_cpl <= write_cpl;
+    if (stage_write && write_addr == release_addr_next) begin
+      release_cpl <= write_cpl;
     end else begin
-      head_cpl <= entry_cpl[head_addr_next];
+      release_cpl <= entry_cpl[release_addr_next];
     end
   end
 
-  assign head_wait  = cpl_accepted - head_cpl;
-  assign out_count  = 2'(tlb_inv_valid) + 2'(out_valid_1) + 2'(out_valid_2) + 2'(read_back);
-  assign read_issue = (used != '0) && !head_wait[SEQ_W-1] && (out_count < 2'd3);
+  assign release_wait = cpl_accepted - release_cpl;
+  assign release_step = (release_ptr != write_ptr) && !release_wait[SEQ_W-1];
+  assign out_count    = 2'(tlb_inv_valid) + 2'(out_valid_1) + 2'(out_valid_2) + 2'(read_back);
+  assign read_issue   = ((read_ptr != release_ptr) || release_step) && (out_count < 2'd3);
 
   always_ff @(posedge clk) begin
     if (rst_core) begin

@@ -40,6 +40,7 @@ module pwc_snoop
   logic [SNOOPS-1:0]             slot_marked;
   logic [SNOOPS-1:0][1:0]        slot_response;
   logic [SNOOPS-1:0][SEQ_W-1:0]  slot_count;
+  logic [SNOOPS-1:0]             slot_reached;
 
   // Pointers: accepted, dispatched, presented, freed
   logic [PTR_W-1:0] alloc_ptr;
@@ -145,10 +146,13 @@ module pwc_snoop
     dispatch_id <= dispatch_ptr[SNOOP_ID_W-1:0];
   end
 
-  // Responses in snoop order
+  // Responses in snoop order, each once its invalidations are accepted:
+  // in the cycle in which the count of accepted invalidations reaches the
+  // slot's count, or later by the slot's reached flag
   assign present_id   = present_ptr[SNOOP_ID_W-1:0];
   assign present_wait = inv_accepted - slot_count[present_id];
-  assign present_ok   = (present_ptr != alloc_ptr) && slot_valid[present_id] && slot_marked[present_id] && !present_wait[SEQ_W-1];
+  assign present_ok   = (present_ptr != alloc_ptr) && slot_valid[present_id] && slot_marked[present_id]
+                      && (slot_reached[present_id] || !present_wait[SEQ_W-1]);
   assign rsp_taken    = snp_rsp_valid && snp_rsp_ready;
   assign present_load = present_ok && (!snp_rsp_valid || snp_rsp_ready);
 
@@ -226,6 +230,27 @@ module pwc_snoop
       end else if (is_answer) begin
         slot_response[s] <= 2'b00;
         slot_count[s]    <= inv_created;
+      end
+    end
+
+    // Reached flag: set once the count of accepted invalidations has
+    // reached the slot's count, and kept until the slot is used again, so
+    // that a response held at the port, or behind one that is held, is not
+    // lost when 128 or more invalidations are accepted meanwhile. A slot's
+    // count is taken at most 35 invalidations (the queue, its stage and
+    // the output words) ahead of the accepted count, which steps by at most
+    // one a cycle, so the eight-bit difference turns from negative to zero.
+    logic [SEQ_W-1:0] wait_count;
+
+    assign wait_count = inv_accepted - slot_count[s];
+
+    always_ff @(posedge clk) begin
+      if (rst_core) begin
+        slot_reached[s] <= 1'b0;
+      end else if (is_alloc || is_free || is_marker || is_answer) begin
+        slot_reached[s] <= 1'b0;
+      end else if (slot_valid[s] && slot_marked[s] && !wait_count[SEQ_W-1]) begin
+        slot_reached[s] <= 1'b1;
       end
     end
   end
