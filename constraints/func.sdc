@@ -39,16 +39,18 @@ set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
 # Resets
 # ----------------------------------------------------------------------
 
-# Both resets are asynchronous and reach only the first stage of their own
-# reset synchronizer while test_mode is 0. The input delay only gives them
-# a clock; the wire to the first stage is bounded to one period of that
-# clock, and hold has no meaning on an asynchronous input. rst_n also gates
-# axi_arvalid, whose slave shares that reset: that path is left to the
-# ordinary clk timing against the AXI output budget, so that ARVALID falls
-# within the cycle in which the slave sees rst_n fall.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
+# Both resets are asynchronous. While test_mode is 0, ring_rst_n reaches
+# only the first stage of its reset synchronizer, and rst_n that of its
+# own and the gate of axi_arvalid, whose slave shares the reset. Every path
+# from a reset pin is bounded to one period of its clock without clock
+# latency, and hold has no meaning on an asynchronous input. The input
+# delays only give the resets a clock. That of rst_n is taken at the
+# clock's source, so that its bound to axi_arvalid leaves the AXI output
+# budget to the slave and ARVALID falls within the cycle in which the
+# slave sees rst_n fall.
+set_input_delay -clock clk     0 [get_ports rst_n]
 set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
-set_max_delay 833  -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
+set_max_delay 833  -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 4998 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
