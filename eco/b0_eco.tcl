@@ -69,9 +69,12 @@ set dbu   [$block getDefUnits]
 
 # The functional constraints take the reset ports off hold, as they are
 # asynchronous there; the test modes time each reset port to its
-# synchronizer's first stage with the same input delay, clock and
-# uncertainty, so that exception is lifted for the repair (run R23: -6.2 ps
-# at FF in shift and capture, ring_rst_n to u_ring_reset.stage[0]).
+# synchronizer's first stage with the same clock and uncertainty, so that
+# exception is lifted for the repair (run R23: -6.2 ps at FF in shift and
+# capture, ring_rst_n to u_ring_reset.stage[0]). rst_n's input delay is
+# taken at the mean clock arrival, as in the test modes. Functional mode
+# takes it at the clock's source for its bound to axi_arvalid, so setup
+# from rst_n is left out of the ECO.
 set reset_ports {rst_n ring_rst_n}
 proc read_constraints {} {
     global sdc_file eco_sdc reset_ports
@@ -80,6 +83,8 @@ proc read_constraints {} {
     read_sdc $eco_sdc
     set_propagated_clock [all_clocks]
     unset_path_exceptions -hold -from [get_ports $reset_ports]
+    set_input_delay {*}$::core_clock 0 [get_ports rst_n]
+    set_false_path -setup -from [get_ports rst_n]
 }
 
 # The test ports switch between modes: with their case analysis lifted,

@@ -19,8 +19,8 @@ FLOORPLAN_FILES := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pin
 SCAN_FILES      := flow/settings.tcl flow/first_stage.tcl flow/scan.tcl
 PLACE_FILES     := flow/settings.tcl flow/place.tcl
 CTS_FILES       := flow/settings.tcl flow/cts.tcl
-ROUTE_FILES     := flow/settings.tcl flow/route.tcl
-REPAIR_FILES    := flow/settings.tcl flow/first_stage.tcl flow/repair.tcl
+ROUTE_FILES     := flow/settings.tcl flow/route.tcl tools/layout_hooks.tcl
+REPAIR_FILES    := flow/settings.tcl flow/first_stage.tcl flow/repair.tcl tools/layout_hooks.tcl
 # The final layout: the routed database after its repair
 FINAL_STAGE     := repair
 

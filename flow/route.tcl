@@ -40,6 +40,11 @@ report_stage_figures route_global_first $start
 # Repair on global routes
 # ----------------------------------------------------------------------
 
+# Setup repair may spend cell area more freely than by default: the core
+# has room, and at the default price the repair stopped at -54.9 ps with
+# 32,000 um2 free (run R30, first trial of the rst_n bound)
+source [file join $flow_root tools layout_hooks.tcl]
+set_repair_price 10
 set_effort $route_repair_effort
 global_route -start_incremental
 repair_timing -setup
