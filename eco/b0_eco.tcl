@@ -48,8 +48,10 @@ set eco_slew_passes      6
 # 54 um on average, and more pins failed than before.
 set eco_port_slew_ps     72
 
-# No new SLVT cell, so that the share can only fall
-set eco_dont_use [concat $dont_use_cells {*_ASAP7_75t_SL}]
+# SLVT cells may be resized within their flavour and taken by setup
+# repair, since the SLVT cap stays 25% and A0 is under it; hold cells stay
+# out of SLVT
+set eco_dont_use $dont_use_cells
 
 file mkdir $report_dir
 
@@ -77,7 +79,7 @@ set dbu   [$block getDefUnits]
 # from rst_n is left out of the ECO.
 set reset_ports {rst_n ring_rst_n}
 proc read_constraints {} {
-    global sdc_file eco_sdc reset_ports
+    global sdc_file eco_sdc reset_ports eco_macro_hold_uncertainty
     set ::clock_tree_built 1
     read_sdc $sdc_file
     read_sdc $eco_sdc
@@ -85,6 +87,17 @@ proc read_constraints {} {
     unset_path_exceptions -hold -from [get_ports $reset_ports]
     set_input_delay {*}$::core_clock 0 [get_ports rst_n]
     set_false_path -setup -from [get_ports rst_n]
+    set_clock_uncertainty -hold $eco_macro_hold_uncertainty [macro_clock_pins]
+}
+
+# Macro inputs need 50 ps of hold, and sign-off clocked the lookup tag
+# macros 5 ps later than the ECO's own timing does: it read -2.3 ps at FF
+# into their wd_in pins where the ECO read +2.4 ps (run R30). The ECO
+# therefore times hold into every macro with 5 ps more uncertainty.
+set eco_macro_hold_uncertainty 15
+proc macro_clock_pins {} {
+    set macros [get_cells -filter "ref_name=~fake*" *]
+    get_pins -of_objects $macros -filter "direction==input&&is_clock==1"
 }
 
 # The test ports switch between modes: with their case analysis lifted,
@@ -421,6 +434,84 @@ for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
     read_constraints
     puts "b0 eco: slew pass $pass, $left pins over the limit, $left_free with the test ports free"
     if {$left + $left_free == 0} break
+}
+
+# ----------------------------------------------------------------------
+# Data nets still over the limit
+# ----------------------------------------------------------------------
+
+# The slew repair judges a net by its estimate, so a net that the router
+# takes round a crowded spot can stay over the limit through every pass:
+# a BUFx12f drove two loads 60 um away over 103 um of wire, and read
+# 79.5 ps at SS here and 77.6 ps in sign-off (run R30). The loads of such
+# a net take a repeater halfway between the driver and their centre.
+set eco_repeater_cell BUFx6f_ASAP7_75t_L
+
+# Nets of the data pins over their limit, in either set of modes
+proc slow_data_nets {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach free {0 1} {
+        read_constraints
+        if {$free} { free_test_ports }
+        with_output_to_variable text { report_check_types -max_slew -violators }
+        foreach line [split $text \n] {
+            if {![string match *VIOLATED* $line]} continue
+            set name [lindex $line 0]
+            set slash [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    read_constraints
+    return [dict values $nets]
+}
+
+set slow_nets [slow_data_nets]
+puts "b0 eco: [llength $slow_nets] data nets still over their limit: [lmap net $slow_nets {$net getName}]"
+if {[llength $slow_nets]} {
+    set round_cells [placement_snapshot]
+    global_route -start_incremental
+    set repeater_master [[ord::get_db] findMaster $eco_repeater_cell]
+    set index 0
+    foreach net $slow_nets {
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+        set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+        lassign [$driver getLocation] dx dy
+        set x [expr {round(($dx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0)}]
+        set y [expr {round(($dy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0)}]
+        set name "b0_repeater_$index"
+        set repeater [odb::dbInst_create $block $repeater_master $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        puts [format "b0 eco: %s takes %d loads of %s at (%.1f, %.1f)" $name [llength $loads] [$net getName] \
+                  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr index
+    }
+    global_connect
+    legalize $round_cells
+    set drc_count [reroute $round_cells repeaters]
+    read_constraints
+    extract
+    puts "b0 eco: after the repeaters, [slew_violations] pins over the limit"
 }
 
 set drc_report [file join $report_dir ${eco_name}_drc.rpt]
