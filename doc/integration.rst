@@ -227,10 +227,10 @@ with these bumps as its only sources, so the chip's bump map must place a
 bump of the right supply, with a pad of at least 16 um, at each of them. The
 drop above M9, in the bumps and the package, adds to the block's and belongs
 to the chip's budget. The block drops at most 10.3 mV on VDD and 9.0 mV on
-VSS (sign-off runs R22 and R25), at the intake queue macros on the west edge.
+VSS (sign-off runs R22, R25 and R30), at the intake queue macros on the west edge.
 
-The block draws 96.0 mW at SS for the testbench's workload (sign-off runs
-R22 and R25), 70.7 mW of it in its macros with their specified power, or 152 mA on
+The block draws 98.4 mW at SS for the testbench's workload (sign-off run
+R30), 70.8 mW of it in its macros with their specified power, or 156 mA on
 each rail. The macros are clocked only in cycles that access them.
 
 8 Hand-off views
@@ -345,7 +345,7 @@ the LEF abstract leaves M7 open on them and only there.
 The bump positions are those of the specification, section 7.5, and the
 chip must place a bump of the right supply at each of them (section 7.3).
 The hand-off build measures no power. The sign-off command's power check
-on the A0 layout (runs R22 and R25) gives 96.0 mW at SS for the testbench's
+on the A0 layout (run R30) gives 98.4 mW at SS for the testbench's
 workload, with the macros' power as their Liberty and the specification
 state it (an estimate), and the drop check 10.3 mV on VDD and 9.0 mV on
 VSS with these bumps as the only sources, within the 18.9 mV limit.
@@ -364,14 +364,15 @@ B0 models therefore carry at most 75 ps as the transition limit of their
 input pins. Hold uncertainty is no part of a timing model, so the chip
 applies B0's 10 ps in its own constraints.
 
-The ECO adds 1,811 cells, resizes 1,570 and moves 37 of A0's 166,893
-instances without fill and decap: 3,392 disturbed, 2.03%, with the largest
-move 4.595 um (run R26, commit 653152c, ``make own-eco-disturbance``). Macros, pins, the power
-grid, the clock tree and the scan order are A0's.
+The ECO adds 2,652 cells, resizes 1,438 and moves 370 of A0's 168,794
+instances without fill and decap, with the largest move 4.480 um. The
+disturbance check (``make own-eco-disturbance``) counts 4,411 disturbed
+instances, 2.61% (run R30, commit 9ecd17b). Macros, pins, the power grid,
+the clock tree and the scan order are A0's.
 
 The figures of this section come from the build in ``build/handoff/b0``,
 whose database is named with its checksum in the source line of each table.
-That database is the ECO's result of run R26, and the tables are written
+That database is the ECO's result of run R30, and the tables are written
 again by ``make handoff-report-b0`` whenever the ECO changes it. The
 report reads the models at the conditions of section 9.1.
 
@@ -387,17 +388,21 @@ pins, and the two tables are equal.
 -----------
 
 Table 12 gives the B0 insertion delays and minimum periods. The ECO keeps
-A0's clock tree, and the insertion delays lie within 0.2 ps of Table 7. The
-minimum period of ``clk`` at SS is 831.9 ps against A0's 832.0 ps, both
-within the 833 ps period.
+A0's clock tree, and the insertion delays lie within 2.4 ps of Table 7. The
+minimum period of ``clk`` at SS is 836.5 ps in the B0 model against A0's
+832.7 ps. The B0 model thus misses the 833 ps period by 3.5 ps, as the
+ECO's own timing of the layout does (-3.46 ps). The sign-off command's
+reading of B0 is given in the README.
 
 .. include:: handoff/b0_clocks.rst
 
 10.4 Interface timing
 ---------------------
 
-Table 13 gives the B0 interface timing in the form of Table 8. It differs
-from Table 8 by at most 0.3 ps.
+Table 13 gives the B0 interface timing in the form of Table 8. The
+longest output delay of ``tlb_*`` grows by 47.2 ps at SS, 27.8 ps at TT
+and 15.1 ps at FF, and every other figure lies within 13 ps of Table 8.
+The output path behind the growth was not read.
 
 .. include:: handoff/b0_timing.rst
 

@@ -9,21 +9,21 @@ pwc,bench_walks,1144
 pwc,bench_window_cycles,2000
 pwc,bench_window_end_ns,4966
 pwc,bench_window_start_ns,3298
-pwc,cell_area_um2,22290.1
+pwc,cell_area_um2,22681.7
 pwc,core_area_um2,102843
 pwc,die_area_um2,107131
-pwc,excepted_endpoints,290
+pwc,excepted_endpoints,295
 pwc,exceptions,19
-pwc,hold_slack_ns,0.005061
+pwc,hold_slack_ns,0.001913
 pwc,max_delays_ns,5.831
 pwc,period_ns,0.833
-pwc,power_mw,96.4183
-pwc,setup_slack_ns,0.006916
+pwc,power_mw,98.3744
+pwc,setup_slack_ns,0.002718
 pwc,snoop_rate_pct,100
-pwc,synth_cells,94653
-pwc,timed_endpoints,153073
+pwc,synth_cells,93999
+pwc,timed_endpoints,153462
 pwc,walk_rate_pct,114.4
-pwc,wire_length_um,2.03546e+06
+pwc,wire_length_um,2.08448e+06
 pwc_b0,bench_hit_latency_cycles,7
 pwc_b0,bench_one_bank_longest_cycles,433
 pwc_b0,bench_random_walks,1086

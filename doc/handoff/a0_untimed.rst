@@ -2,7 +2,7 @@
 .. a0_untimed.rst: A0 ports without timing arcs, generated
 .. ----------------------------------------------------------------------
 
-.. Written by flow/handoff_report.py from build/handoff/a0, database build/flow/repair.odb (sha256 0fe028e32727e457); not edited by hand.
+.. Written by flow/handoff_report.py from build/handoff/a0, database build/flow/repair.odb (sha256 d97419273a68b5d1); not edited by hand.
 
 .. table:: Table 9. A0 ports without timing arcs
 

@@ -2,7 +2,7 @@
 .. b0_stripes.rst: B0 reserved M7 stripes, generated
 .. ----------------------------------------------------------------------
 
-.. Written by flow/handoff_report.py from build/handoff/b0, database build/b0/b0.odb (sha256 fd39f0577c3fba84); not edited by hand.
+.. Written by flow/handoff_report.py from build/handoff/b0, database build/b0/b0.odb (sha256 c04d683ac45cbec5); not edited by hand.
 
 .. table:: Table 15. B0 reserved M7 stripes
 
