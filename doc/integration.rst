@@ -367,7 +367,7 @@ applies B0's 10 ps in its own constraints.
 The ECO adds 2,652 cells, resizes 1,438 and moves 370 of A0's 168,794
 instances without fill and decap, with the largest move 4.480 um. The
 disturbance check (``make own-eco-disturbance``) counts 4,411 disturbed
-instances, 2.61% (run R30, commit 9ecd17b). Macros, pins, the power grid,
+instances, 2.61% (run R30, commit 9d44e09). Macros, pins, the power grid,
 the clock tree and the scan order are A0's.
 
 The figures of this section come from the build in ``build/handoff/b0``,

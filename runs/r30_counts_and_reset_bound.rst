@@ -232,7 +232,7 @@ folders of their own, on copies of the same A0:
    ====== ============================================ ========= ======== ========== ======= ========
 
 v2 was stopped in its last slew pass: its routed repairs matched those
-of 16abab3 to 0.01 ps. v4 is commit 9ecd17b; its repeater took the two
+of 16abab3 to 0.01 ps. v4 is commit 9d44e09; its repeater took the two
 loads of the slow net, and the two pins left over the limit are clock
 pins of one gate copy's net, 60.45 and 60.48 ps, on the frozen tree
 (58.3 ps in A0; the ECO's routing beside that net raised them). The

@@ -51,7 +51,7 @@ macros included. Overflow and DRC count only once routing runs.
    R28   79ec6aa  repair      16         -17.31    -0.889    +5.49 FF  0      0     n/a        169,705
    R29   019e869  repair      16         +0.62     0         +5.72 FF  0      0     n/a        169,258
    R30   16abab3  repair      16         +0.31     0         +5.98 FF  0      0     n/a        168,762
-   R30   9ecd17b  B0 ECO      16         -3.46     -0.037    +2.39 FF  0      0     n/a        171,414
+   R30   9d44e09  B0 ECO      16         -3.46     -0.037    +2.39 FF  0      0     n/a        171,414
    ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
 
 R27 to R29 are recorded in r27_defect_repairs.rst: R27 is the first
@@ -63,7 +63,7 @@ steps on the routed layout. Their rows give the flow's figures.
 R30 is recorded in r30_counts_and_reset_bound.rst: the RTL with the
 released counts of the invalidation queue and the snoop responses, and
 the bound on every rst_n path, laid out by the flow of 16abab3, and the
-B0 ECO of 9ecd17b on it (both rows give the flow's and the ECO's own
+B0 ECO of 9d44e09 on it (both rows give the flow's and the ECO's own
 figures; the sign-off runs are in sections 4 and 6 of the record).
 R20 to R23 are recorded in r20_release11.rst: R20 the sign-off power
 check before and after the macro clock gates (its row gives the flow's

@@ -37,7 +37,7 @@ and [runs/runs.rst](runs/runs.rst).
 
 Both revisions were laid out again on this RTL within the outline fixed
 at RTL freeze (run R30): A0 by the flow of commit 16abab3, and B0 by the
-ECO of commit 9ecd17b on A0's routed database.
+ECO of commit 9d44e09 on A0's routed database.
 
 **A0 is signed off.** The flow gives setup +0.31 ps at SS after the
 repair of the routed layout, hold +5.98 ps at FF, worst clock pin 59.5 ps
@@ -72,7 +72,7 @@ present revisions. Figures marked flow are the flow's own or the ECO's
 own; figures marked sign-off come from the sign-off command on the same
 layout.
 
-| target | specification | A0 (R30, flow of 16abab3) | B0 (R30, ECO of 9ecd17b) |
+| target | specification | A0 (R30, flow of 16abab3) | B0 (R30, ECO of 9d44e09) |
 |---|---|---|---|
 | setup at SS, func | 833 ps, WNS at or above 0 | +2.72 ps (sign-off); +0.31 ps, TNS 0 (flow) | -3.46 ps (ECO); sign-off run not ended |
 | hold | 0 with 5 ps (A0), 10 ps (B0) uncertainty | +1.91 ps, every mode and corner (sign-off); +5.98 ps at FF (flow) | +2.39 ps at FF (ECO) |
