@@ -243,3 +243,37 @@ pass: disturbance 4,411 instances, 2.61%, largest move 4.480 um; hold
 cells 2.22% of cell area; SLVT 23.58%; no shape on a reserved stripe.
 The cause of the slower tlb outputs in B0's timing model (integration
 notes, section 10.4) was not read.
+
+6 Whole sign-off of R30's B0
+============================
+
+``signoff run signoff/pwc_b0.toml -j 7 --record`` on the B0 of 9d44e09,
+started once the run on A0 had ended, took 2 h 39 min and wrote its
+figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 1025 s
+   PASS  electrical   19 of 19 items passed, 3244 s
+   PASS  slack        54 of 54 items passed, 3281 s
+   PASS  routing      5 of 5 items passed, 9531 s
+   SIGNOFF PASS pwc_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +4.47 ps at SS and hold +2.63 ps at FF with 10 ps of hold
+uncertainty; the ECO's own timing read -3.46 ps and +2.39 ps. The two
+clock pins that the ECO read at 60.45 and 60.48 ps pass the clocks and
+electrical checks (worst clock pin 44.8 ps at TT). Power is 98.5 mW and
+the drop 10.35 mV (1.64%); mutants 29 of 30 and 19 of 20.
+
+7 Not run
+=========
+
+- **CI in a clean clone** after the commits of R30. Each of its steps was
+  run in the working build (section 4); the sign-off command's function
+  checks ran within the whole run on A0.
+- **make signoff** as a whole. The B0 of 9d44e09 was made by the ECO
+  script in a build folder of its own (four cores, eight threads) and
+  copied into build/b0; a rebuild by make was not compared with it.
+- **The random form of the held-count fault** (WALKERS 48, random ready
+  patterns at every port), and holds longer than 152 transfers.
+- **The protocol models**, which hold no counts of this kind.

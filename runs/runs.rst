@@ -52,6 +52,8 @@ macros included. Overflow and DRC count only once routing runs.
    R29   019e869  repair      16         +0.62     0         +5.72 FF  0      0     n/a        169,258
    R30   16abab3  repair      16         +0.31     0         +5.98 FF  0      0     n/a        168,762
    R30   9d44e09  B0 ECO      16         -3.46     -0.037    +2.39 FF  0      0     n/a        171,414
+   R30   16abab3  sign-off A0 16         +2.72     0         +1.91 FF  0      0     64,499     168,762
+   R30   9d44e09  sign-off B0 16         +4.47     0         +2.63 FF  0      0     n/a        171,414
    ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
 
 R27 to R29 are recorded in r27_defect_repairs.rst: R27 is the first

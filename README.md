@@ -60,7 +60,14 @@ netlist and to the RTL, its hold cells take 2.22% of cell area and SLVT
 23.58% of cells. The ECO's own timing reads setup -3.46 ps at SS, hold
 +2.39 ps at FF with 10 ps of uncertainty (15 ps into the macros), and two
 clock pins of one gate copy's net at 60.45 and 60.48 ps, on the frozen
-tree. The whole sign-off run on this B0 (`signoff run signoff/pwc_b0.toml`) had not ended at this commit.
+tree. The whole sign-off run on it (`signoff run
+signoff/pwc_b0.toml -j 7 --record`, 2 h 39 min, on the ECO of 9d44e09) gave
+**SIGNOFF PASS**: 29 checks passed, frozen among them, none failed, and
+antenna, rebuilt, levels, faults and record had nothing to judge. Setup
+is +4.47 ps and hold +2.63 ps with 10 ps of hold uncertainty, and every
+data pin is within 75 ps and every clock pin within 60 ps in the
+sign-off command's reading. **Both revisions are signed off on the
+repaired RTL.**
 
 The last revision signed off before these repairs is the A0 of commit
 5f0ecec: `make signoff SIGNOFF_RECORD=1` in a clean clone gave SIGNOFF
@@ -74,14 +81,14 @@ layout.
 
 | target | specification | A0 (R30, flow of 16abab3) | B0 (R30, ECO of 9d44e09) |
 |---|---|---|---|
-| setup at SS, func | 833 ps, WNS at or above 0 | +2.72 ps (sign-off); +0.31 ps, TNS 0 (flow) | -3.46 ps (ECO); sign-off run not ended |
-| hold | 0 with 5 ps (A0), 10 ps (B0) uncertainty | +1.91 ps, every mode and corner (sign-off); +5.98 ps at FF (flow) | +2.39 ps at FF (ECO) |
-| data-net transition | 100 ps (A0), 75 ps (B0) | electrical passes in every mode and corner (sign-off) | 0 data pins over 75 ps (ECO) |
-| clock-net transition | 60 ps at every tree pin | 59.3 ps worst at SS (own check, every mode); clocks pass (sign-off, 45.1 ps at TT) | 2 pins at 60.45 and 60.48 ps at SS (ECO), frozen tree |
-| router DRC | none | 0 markers (flow); routing and drc pass (sign-off) | 0 markers (ECO) |
-| constraints | specification's budgets, every path bounded | sdc, constrained and exceptions pass (sign-off) | same constraints with B0's limits |
+| setup at SS, func | 833 ps, WNS at or above 0 | +2.72 ps (sign-off); +0.31 ps, TNS 0 (flow) | +4.47 ps (sign-off); -3.46 ps (ECO) |
+| hold | 0 with 5 ps (A0), 10 ps (B0) uncertainty | +1.91 ps, every mode and corner (sign-off); +5.98 ps at FF (flow) | +2.63 ps, every mode and corner (sign-off); +2.39 ps at FF (ECO) |
+| data-net transition | 100 ps (A0), 75 ps (B0) | electrical passes in every mode and corner (sign-off) | electrical passes in every mode and corner (sign-off); 0 data pins over 75 ps (ECO) |
+| clock-net transition | 60 ps at every tree pin | 59.3 ps worst at SS (own check, every mode); clocks pass (sign-off, 45.1 ps at TT) | clocks and electrical pass (sign-off, 44.8 ps at TT); 2 pins at 60.45 and 60.48 ps at SS in the ECO's own timing, frozen tree |
+| router DRC | none | 0 markers (flow); routing and drc pass (sign-off) | 0 markers (ECO); routing and drc pass (sign-off) |
+| constraints | specification's budgets, every path bounded | sdc, constrained and exceptions pass (sign-off) | same constraints with B0's limits; sdc, constrained and exceptions pass (sign-off) |
 | outline | die 400.788 x 267.300 um, fixed at RTL freeze | 400.788 x 267.300 um, 56.48% at the first placement | outline of A0 |
-| static drop | 3% per rail | 10.35 mV, 1.64% (sign-off) | power grid of A0 |
+| static drop | 3% per rail | 10.35 mV, 1.64% (sign-off) | 10.35 mV, 1.64% (sign-off) |
 | B0 bounds | at most 5% of instances, 5 um | not applicable | 2.61%, largest move 4.48 um (own check); proved equal to A0 and to the RTL |
 | hold cells | under 7% of cell area at B0 | 1.84% | 2.22% |
 | SLVT share | at most 25% of cells | 23.74% | 23.58% |
@@ -175,8 +182,11 @@ check still compares with `runs/signoff.csv`. In R25 (clean clone of
 5f0ecec) the build took 21 minutes, B0's proofs and disturbance count
 2 minutes, and the whole run on A0 2 h 56 min, most of it the constraint
 audits of the three modes, which run on one core each for about 2 h 15 min
-after the extraction. The run on B0 was not run to its end; if it takes
-as long as A0's, the target takes about 6 h 40 min.
+after the extraction. In R30 the two whole runs were started by hand,
+one after the other with `-j 7`, and took 2 h 29 min on A0 and 2 h 39 min
+on B0, the routing check and the constraint audits being the longest;
+`make signoff` itself was not run, and the B0 that it would rebuild
+was not compared with R30's.
 
 | target | what it does |
 |---|---|
