@@ -385,7 +385,7 @@ issued after a snoop response, the data written by that snoop's host write.
 ---------------------------------
 
 * Two walks that miss on one line in one domain at one level share a single
-  AXI read (rule 5). Copies for other domains or levels are read separately.
+  AXI read (rule 6). Copies for other domains or levels are read separately.
 * One line may be cached once for each (domain, level) that walks it. A
   snoop kills every copy of its line, in every domain and level, and its
   invalidations name each killed copy.
@@ -403,7 +403,7 @@ issued after a snoop response, the data written by that snoop's host write.
 ---------------
 
 A fill goes to an invalid way of its set, else to a victim. The victim is
-never a line that the oldest walk has read (rule 10). When every way holds
+never a line that the oldest walk has read (rule 11). When every way holds
 such a line, the fill is dropped as if it were cancelled, and the walks that
 waited for it read the line again. Removing a valid line
 kills it: walks of the same domain that read that line at that level

@@ -131,7 +131,7 @@ the model does not finish in 300 s. The change is therefore checked with one
 write, and the two-write run has no map change. The liveness property asks
 that the block can drain, not that it must, so it cannot show the need for
 the replacement protection of the oldest walk (implementation plan, section
-5, rule 10). Removing that protection leaves the model passing.
+5, rule 11). Removing that protection leaves the model passing.
 
 3 Pipeline model
 ================
@@ -240,10 +240,10 @@ under 6 s.
    messages 2 a read is issued while a snoop of its line waits             ownership
               (interface specification, section 7.3)
    messages 3 an invalidation does not wait for earlier completions        ownership
-              (rule 7, review finding R3)
+              (rule 8, review finding R3)
    messages 4 a response waits only for its invalidations to be queued     ownership
-              (rule 8, review finding R4)
-   messages 5 a map change does not cancel fills in flight (rule 9, R6)    ownership
+              (rule 9, review finding R4)
+   messages 5 a map change does not cancel fills in flight (rule 10, R6)   ownership
    messages 6 responses may leave out of snoop order                       order
    messages 7 a replacement kill restarts no walker                        ownership
    pipeline 1 the install reads its rows at the miss (review finding R1)   ways

@@ -168,8 +168,9 @@ project writes the simulation models of these three.
 =================
 
 These rules are the block's behaviour toward walks, snoops and the IOTLB.
-The protocol models of section 11 check them. A cached copy is named by its
-line address, domain and level.
+The protocol models of section 11 check them, except rule 11 (protocol
+description, sections 2.4 and 4.3). A cached copy is named by its line
+address, domain and level.
 
 1. A copy that leaves the cache is killed, whatever the reason. Table 6 gives
    the walkers that each kind of kill restarts and the invalidations that it
