@@ -113,6 +113,12 @@ OWN_ENV        = CHECK_THREADS=$(FLOW_THREADS)
 OWN_LEFS       = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
 OWN_MODES     := func shift capture
 OWN_CORNERS   := SS TT FF
+# Constraints of each mode for the clock-slew check: OWN_SLEW_BASE<mode>.sdc,
+# then OWN_EXTRA_SDC (B0's limits for B0's layout)
+OWN_SLEW_BASE := constraints/
+OWN_EXTRA_SDC :=
+# Share of instances that may fail B0's limits: A0 against its ECO budget
+OWN_B0_SHARE  := 0.01
 OWN_CHECKS    := own-reserved own-clock-slew own-hold-area own-b0 own-floorplan own-scan own-reset-x own-vt
 OWN_CASES     := own-reserved-case own-clock-slew-case own-hold-area-case own-b0-case own-floorplan-case \
                  own-scan-case own-reset-x-case own-vt-case
@@ -168,7 +174,8 @@ own-clock-slew: $(OWN_SPEF)
 	@status=0; \
 	for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
 	    log=$(OWN_DIR)/clock_slew_$${mode}_$$corner.log; \
-	    SLEW_DEF=$(FINAL_DEF) SLEW_SPEF=$(OWN_SPEF) SLEW_SDC=constraints/$$mode.sdc SLEW_CORNER=$$corner $(OWN_ENV) \
+	    SLEW_DEF=$(FINAL_DEF) SLEW_SPEF=$(OWN_SPEF) SLEW_SDC="$(OWN_SLEW_BASE)$$mode.sdc $(OWN_EXTRA_SDC)" \
+	        SLEW_CORNER=$$corner $(OWN_ENV) \
 	        $(LAYOUT_CHECK) checks/clock_slew.tcl > $$log 2>&1 || status=1; \
 	    grep -A5 "^clock slew:" $$log; \
 	    grep -E "^(PASS|FAIL) clock_slew" $$log || { echo "FAIL clock_slew $$mode $$corner: no verdict, see $$log"; status=1; }; \
@@ -215,7 +222,8 @@ own-b0: $(OWN_SPEF)
 	        || { tail -5 $$log; echo "FAIL b0 $$corner: timing did not finish, see $$log"; status=1; }; \
 	    grep -E "^(b0|  )" $$log; \
 	done; \
-	python3 checks/b0_share.py $(OWN_DIR)/b0_SS.list $(OWN_DIR)/b0_FF.list || status=1; exit $$status
+	python3 checks/b0_share.py --share $(OWN_B0_SHARE) $(OWN_DIR)/b0_SS.list $(OWN_DIR)/b0_FF.list || status=1; \
+	exit $$status
 
 # A hold race between two registers and a weak driver of 24 data pins,
 # which with its own output pin gives 25 pins over the limit

@@ -61,6 +61,8 @@ layout_line() {
   $s own_cases make own-checks-cases
   $s handoff_report_case make handoff-report-case
   $s eco_disturbance_case make own-eco-disturbance-case
+  $s b0_clock_slew_case make own-b0-clock-slew-case
+  $s handoff_period_case make handoff-period-case
 }
 
 function_line() {

@@ -4,13 +4,16 @@
 
 # Run in OpenROAD, one session for each corner and mode. SLEW_DEF names the
 # layout, SLEW_SPEF its parasitics (none: pin loads alone), SLEW_SDC the
-# mode's constraints and SLEW_CORNER one of SS, TT and FF. Exits 1 where a
-# pin is over the limit, or where no clock pin is found.
+# mode's constraint files, read in order (the mode is named after the
+# first), and SLEW_CORNER one of SS, TT and FF. Exits 1 where a pin is over
+# the limit, or where no clock pin is found.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set corner    $::env(SLEW_CORNER)
-set mode      [expr {[info exists ::env(SLEW_MODE)] ? $::env(SLEW_MODE) : [file rootname [file tail $::env(SLEW_SDC)]]}]
+set sdc_files $::env(SLEW_SDC)
+if {![llength $sdc_files]} { error "clock slew: SLEW_SDC names no constraint file" }
+set mode      [expr {[info exists ::env(SLEW_MODE)] ? $::env(SLEW_MODE) : [file rootname [file tail [lindex $sdc_files 0]]]}]
 set limit     [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 60.0}]
 set shown     20
 set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : $thread_count}]
@@ -26,7 +29,7 @@ if {[info exists ::env(SLEW_SPEF)] && $::env(SLEW_SPEF) ne ""} {
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SLEW_SDC)
+foreach sdc $sdc_files { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------

@@ -62,6 +62,16 @@ else
 fi
 grep -E "^(PASS|FAIL)|eco_disturbance|equivalence" "$log_dir/b0_checks.log" | head -20
 
+# Every corner's hand-off timing model of each revision meets the periods
+# of the functional constraints
+start=$SECONDS
+if make handoff-period > "$log_dir/handoff_period.log" 2>&1; then
+  record handoff-period PASS $((SECONDS - start))
+else
+  record handoff-period FAIL $((SECONDS - start))
+fi
+cat "$log_dir/handoff_period.log"
+
 # The project's own checks of A0's layout and then of B0's, beside the
 # sign-off command; they read the final DEFs and depend on no stage of the
 # flow

@@ -70,31 +70,49 @@ own-eco-disturbance-case:
 # Own checks of B0's layout
 # ----------------------------------------------------------------------
 
-# The checks that read the final DEF alone: hold-cell area (7%), the SLVT
-# share (25%) and the reserved M7 stripes. The clock tree is A0's, frozen,
-# so the clock-slew check of A0 stands for it; the floorplan, scan, reset
-# and placed Vt checks read A0's stages, which the ECO does not change.
-# Like A0's own checks they have no prerequisite, so that they can run on
-# other cores than the flow's without make rebuilding a stage: make b0
-# first.
-B0_OWN_DIR := build/checks_own_b0
-B0_OWN_CHECKS := own-b0-reserved own-b0-hold-area own-b0-vt
+# The own checks of A0's final layout, run on B0's: the reserved M7 stripes,
+# the clock-tree slew at every corner and mode with B0's constraints, the
+# hold-cell area (7%), B0's limits at SS and FF with no instance failing,
+# the floorplan on the final layout, the scan chains of B0's netlist and the
+# SLVT share (25%). The reset check reads the RTL and is A0's. Like A0's own
+# checks they have no prerequisite, so that they can run on other cores than
+# the flow's without make rebuilding a stage: make b0 first. The checks that
+# extract read a copy of B0's DEF, which is no target of this file.
+B0_OWN_DIR    := build/checks_own_b0
+B0_OWN_SOURCE := $(B0_DIR)/b0.def
+B0_OWN_DEF     = $(B0_OWN_DIR)/b0.def
+B0_OWN_CHECKS := own-b0-reserved own-b0-clock-slew own-b0-hold-area own-b0-limits own-b0-floorplan \
+                 own-b0-scan own-b0-vt
+B0_OWN_ARGS    = FINAL_DEF=$(B0_OWN_DEF) OWN_DIR=$(B0_OWN_DIR) OWN_EXTRA_SDC=eco/b0.sdc OWN_B0_SHARE=0
 
-.PHONY: own-checks-b0 $(B0_OWN_CHECKS)
+.PHONY: own-checks-b0 own-b0-copy own-b0-clock-slew-case $(B0_OWN_CHECKS)
 
 own-checks-b0:
 	@$(call own_run,$(B0_OWN_CHECKS),own checks of B0)
 
-own-b0-reserved:
-	@test -f $(B0_DIR)/b0.def || { echo "FAIL own-b0-reserved: no $(B0_DIR)/b0.def, run make b0"; exit 1; }
-	@$(MAKE) --no-print-directory own-reserved FINAL_DEF=$(B0_DIR)/b0.def OWN_DIR=$(B0_OWN_DIR)
-
-own-b0-hold-area:
-	@test -f $(B0_DIR)/b0.def || { echo "FAIL own-b0-hold-area: no $(B0_DIR)/b0.def, run make b0"; exit 1; }
-	@$(MAKE) --no-print-directory own-hold-area FINAL_DEF=$(B0_DIR)/b0.def OWN_DIR=$(B0_OWN_DIR)
-
-own-b0-vt:
-	@test -f $(B0_DIR)/b0.def || { echo "FAIL own-b0-vt: no $(B0_DIR)/b0.def, run make b0"; exit 1; }
+# The copy keeps its date while B0's DEF is unchanged, so the extraction is
+# not made again
+own-b0-copy:
+	@test -f $(B0_OWN_SOURCE) || { echo "FAIL own checks of B0: no $(B0_OWN_SOURCE), run make b0"; exit 1; }
 	@mkdir -p $(B0_OWN_DIR)
-	VT_DEF=$(B0_DIR)/b0.def $(CHECK_LAYOUT) checks/vt_mix.tcl > $(B0_OWN_DIR)/vt_mix.log 2>&1; \
+	@cmp -s $(B0_OWN_SOURCE) $(B0_OWN_DEF) || cp $(B0_OWN_SOURCE) $(B0_OWN_DEF)
+
+own-b0-reserved own-b0-clock-slew own-b0-hold-area own-b0-limits own-b0-floorplan own-b0-scan: own-b0-copy
+	@$(MAKE) --no-print-directory $(patsubst own-b0-%,own-%,$(subst own-b0-limits,own-b0-b0,$@)) $(B0_OWN_ARGS)
+
+own-b0-vt: own-b0-copy
+	VT_DEF=$(B0_OWN_DEF) $(CHECK_LAYOUT) checks/vt_mix.tcl > $(B0_OWN_DIR)/vt_mix.log 2>&1; \
 	    status=$$?; grep -E "^(vt mix|flavour|LVT|RVT|SLVT|PASS|FAIL)" $(B0_OWN_DIR)/vt_mix.log; exit $$status
+
+# B0's clock-slew check on a layout whose clock inverter of the smallest
+# size drives 48 register clock pins, with B0's constraints over the case's.
+# The case is placed, not routed, so its pins' loads alone are timed.
+B0_SLEW_CASE_DIR := $(B0_OWN_DIR)/clock_slew_case
+own-b0-clock-slew-case:
+	@rm -rf $(B0_SLEW_CASE_DIR); mkdir -p $(B0_SLEW_CASE_DIR)
+	$(MAKE) --no-print-directory own-b0-clock-slew B0_OWN_SOURCE=tests/cases/clock_slew_weak.def \
+	    B0_OWN_DIR=$(B0_SLEW_CASE_DIR) OWN_SLEW_BASE=tests/cases/ OWN_MODES=clock_slew_weak OWN_CORNERS=SS OWN_SPEF= \
+	    > $(B0_SLEW_CASE_DIR)/case.log 2>&1; status=$$?; \
+	    grep -E "^(clock slew|PASS|FAIL)" $(B0_SLEW_CASE_DIR)/case.log; \
+	    test $$status -ne 0 && grep -q "^FAIL clock_slew clock_slew_weak SS: 49 of 52 pins over 60 ps, worst .* at clock_weak/Y" \
+	        $(B0_SLEW_CASE_DIR)/case.log

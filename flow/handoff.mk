@@ -99,7 +99,7 @@ handoff: handoff-a0 handoff-b0
 # Integration figures
 # ----------------------------------------------------------------------
 
-.PHONY: handoff-report-a0 handoff-report-b0 handoff-report-case
+.PHONY: handoff-report-a0 handoff-report-b0 handoff-report-case handoff-period handoff-period-case
 
 # The tables of the integration notes, regenerated from the hand-off folder
 handoff-report-a0: handoff-a0
@@ -114,3 +114,24 @@ handoff-report-case:
 	@$(PYTHON_EXE) flow/handoff_report.py tests/cases/handoff_report_bad > $(HANDOFF_DIR)/report_case.log 2>&1; \
 	    status=$$?; cat $(HANDOFF_DIR)/report_case.log; \
 	    test $$status -ne 0 && grep -q "^FAIL handoff report: .*pwc_top_ss.lib:14: " $(HANDOFF_DIR)/report_case.log
+
+# Every corner's model of each revision meets the functional periods of
+# constraints/func.sdc. Like the own checks it has no prerequisite, so that
+# it runs on other cores than the flow's: make handoff first.
+HANDOFF_PERIODS := $(shell sed -n 's/^create_clock -name \([a-z_]*\) *-period \([0-9.]*\) .*/--period \1=\2/p' constraints/func.sdc)
+
+handoff-period:
+	@test -n "$(HANDOFF_PERIODS)" || { echo "FAIL handoff period: no clock period in constraints/func.sdc"; exit 1; }
+	@status=0; for revision in a0 b0; do \
+	    log=$(HANDOFF_DIR)/period_$$revision.log; \
+	    $(PYTHON_EXE) flow/handoff_report.py $(HANDOFF_DIR)/$$revision $(HANDOFF_PERIODS) > $$log 2>&1 || status=1; \
+	    echo "$$revision: $$(grep -E '^(PASS|FAIL)' $$log || echo 'FAIL handoff period: no verdict, see '$$log)"; \
+	done; exit $$status
+
+# A model whose clk needs 840 ps
+handoff-period-case:
+	@mkdir -p $(HANDOFF_DIR)
+	@$(PYTHON_EXE) flow/handoff_report.py tests/cases/handoff_period_slow $(HANDOFF_PERIODS) \
+	    > $(HANDOFF_DIR)/period_case.log 2>&1; status=$$?; cat $(HANDOFF_DIR)/period_case.log; \
+	    test $$status -ne 0 && grep -q "^FAIL handoff report: SS model: clk needs 840.0 ps, over its period of 833 ps" \
+	        $(HANDOFF_DIR)/period_case.log

@@ -4,8 +4,11 @@
 # ----------------------------------------------------------------------
 #
 # Usage: python3 flow/handoff_report.py REVISION_DIR [--rst DIR --first-table N]
+#                                      [--period CLOCK=PS ...]
 #
-# Reads pwc_top_{ss,tt,ff}.lib and pwc_top.def of one hand-off folder.
+# Reads pwc_top_{ss,tt,ff}.lib and pwc_top.def of one hand-off folder. With
+# --period it fails at the first corner whose model gives that clock a
+# minimum period over the given one, or none.
 # Constraint tables are read at the clock and data transition below and
 # delay tables at the output load, the conditions of the block's closure.
 
@@ -413,7 +416,15 @@ def main():
     parser.add_argument("--rst", help="folder for the generated tables")
     parser.add_argument("--first-table", type=int, default=1)
     parser.add_argument("--name", help="revision name in the tables' titles")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=PS",
+                        help="a clock's period, which every corner's model must meet")
     options = parser.parse_args()
+    periods = {}
+    for item in options.period:
+        name, _, value = item.partition("=")
+        if name not in CLOCKS:
+            raise ReportError("--period %s: no clock %s" % (item, name))
+        periods[name] = float(value)
 
     revision = options.name or os.path.basename(os.path.normpath(options.folder)).upper()
     clock_rows = []
@@ -423,6 +434,13 @@ def main():
         clocks, interfaces = corner_figures(os.path.join(options.folder, "pwc_top_%s.lib" % corner))
         for name in CLOCKS:
             figures = clocks[name]
+            if name in periods:
+                needed = figures.get("minimum_period")
+                if needed is None:
+                    raise ReportError("%s model gives %s no minimum period" % (corner.upper(), name))
+                if needed > periods[name]:
+                    raise ReportError("%s model: %s needs %.1f ps, over its period of %.0f ps"
+                                      % (corner.upper(), name, needed, periods[name]))
             clock_rows.append([name, corner.upper(), number(figures["min_clock_tree_path"]),
                                number(figures["max_clock_tree_path"]),
                                number(figures.get("minimum_period"))])
@@ -491,6 +509,10 @@ def main():
                     rows = [["``%s``" % row[0]] + row[1:] for row in rows]
                 handle.write(rst_table("Table %d. %s" % (options.first_table + offset, title), header, rows))
             print("wrote %s" % path)
+
+    if periods:
+        given = ", ".join("%s %.0f ps" % item for item in sorted(periods.items()))
+        print("PASS handoff period: every corner's model meets %s" % given)
 
 
 if __name__ == "__main__":
