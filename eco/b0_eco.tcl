@@ -48,6 +48,23 @@ set eco_slew_passes      6
 # 54 um on average, and more pins failed than before.
 set eco_port_slew_ps     72
 
+# Setup is repaired to this slack at SS, in ps, so that the layout's own
+# timing and its hand-off models meet the period after routing moves the
+# figures by a ps or two
+set eco_setup_margin     1.0
+
+# Clock nets keep A0's wires. Where the ECO's wires beside a clock net
+# raise a pin of it over A0's reading and over this slew at SS, in ps, the
+# ECO's nets beside it are routed again with twice the spacing: within
+# this many passes, and where their wires run within this gap of the clock
+# wire, in um, over at least this length, in um. These are the settings
+# of run R31 whose layout the own clock-slew check passed; the others that
+# were tried are in that run's record.
+set eco_clock_slew_ps    59.0
+set eco_clock_passes     3
+set eco_clock_gap_um     0.08
+set eco_clock_run_um     0.5
+
 # SLVT cells may be resized within their flavour and taken by setup
 # repair, since the SLVT cap stays 25% and A0 is under it; hold cells stay
 # out of SLVT
@@ -116,9 +133,27 @@ proc extract {} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
 
-proc slew_violations {} {
+# Pins over their slew limit: all, or those of data nets only (the clock
+# tree is frozen, and the clock pass below looks after its pins)
+proc slew_violations {{data_only 0}} {
     with_output_to_variable text { report_check_types -max_slew -violators }
-    regexp -all {VIOLATED} $text
+    if {!$data_only} { return [regexp -all {VIOLATED} $text] }
+    set block [ord::get_db_block]
+    set count 0
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} continue
+        set name [lindex $line 0]
+        set slash [string last / $name]
+        if {$slash > 0} {
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst ne "NULL"} {
+                set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} continue
+            }
+        }
+        incr count
+    }
+    return $count
 }
 
 proc hold_violations {} {
@@ -192,6 +227,83 @@ proc hold_clock_cells {hold} {
     }
 }
 hold_clock_cells 1
+
+# The router moves wires already in the design to make way, clock nets'
+# too, whatever their don't-touch: 206 clock nets of R30's B0 came out with
+# other wires than A0's. Wires of the fixed type it leaves where they are,
+# so the clock nets' wires are fixed until the ECO ends. Fixed only while
+# the router ran, the routed repair planned on moving them and undid its
+# rounds: setup -11.4 ps after the first routed repair, against -1.9 ps
+# with the wires fixed throughout.
+
+# Shapes of a wire: a via as {via NAME X Y}, any other as {LAYER XMIN YMIN
+# XMAX YMAX}
+proc wire_shapes {wire} {
+    set shapes {}
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+        } else {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+set clock_wire_shapes [dict create]
+set clock_wire_types [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    dict set clock_wire_shapes [$net getName] [wire_shapes [$net getWire]]
+    dict set clock_wire_types [$net getName] [$net getWireType]
+    $net setWireType FIXED
+}
+
+# Clock nets whose wire is no longer A0's
+proc changed_clock_wires {} {
+    global clock_wire_shapes
+    set block [ord::get_db_block]
+    set changed {}
+    dict for {name shapes} $clock_wire_shapes {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} { lappend changed $name }
+    }
+    return $changed
+}
+puts "b0 eco: [dict size $clock_wire_shapes] clock nets keep their wires, fixed through every route"
+
+# Worst slew at SS on the pins of each clock net, and a mark of every other
+# net's wire, both as A0 has them
+proc clock_net_slews {} {
+    global clock_wire_shapes
+    set block [ord::get_db_block]
+    set slews [dict create]
+    foreach name [dict keys $clock_wire_shapes] {
+        set worst 0.0
+        foreach iterm [[$block findNet $name] getITerms] {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        dict set slews $name $worst
+    }
+    return $slews
+}
+proc wire_mark {net} {
+    set wire [$net getWire]
+    expr {$wire eq "NULL" ? "none" : "[$wire getLength] [$wire length]"}
+}
+set a0_clock_slews [clock_net_slews]
+set a0_wire_marks [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial]} continue
+    dict set a0_wire_marks [$net getName] [wire_mark $net]
+}
+
 
 # Nets of the ports keep their cells. The ports' own slew comes from the
 # driver outside, which a buffer cannot change, and repair chained up to
@@ -303,10 +415,9 @@ proc reroute {round_cells round} {
 
 # Each round repairs on the last extraction: limits and hold with the test
 # ports free, then limits, hold and setup in functional mode. Setup is
-# repaired only below A0's own reading of the routed layout, so that the
-# ECO gives back what its cells took, with no rebuilt logic and no change
-# to the clock tree. SLVT stays barred, so a threshold swap goes to LVT.
-set setup_floor [expr {min(0.0, [dict get $before setup_wns_ss])}]
+# repaired up to the ECO's margin, with no rebuilt logic and no change to
+# the clock tree.
+set setup_floor $eco_setup_margin
 remove_fillers
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$round > 1} {
@@ -389,6 +500,152 @@ proc check_spaced_nets {nets} {
 }
 
 # ----------------------------------------------------------------------
+# Clock nets and the ECO's wires beside them
+# ----------------------------------------------------------------------
+
+# A clock net keeps A0's wire, but a new wire on the next track adds to its
+# load: in R30's B0 a gate's net of 99 um took 1.1 fF more and two of its
+# pins went from 58.3 to 60.5 ps at SS. Clock nets whose worst pin is over
+# the guard slew and over A0's reading are hot; the nets whose wire the ECO
+# changed and that run beside a hot net's wire are routed again with twice
+# the spacing.
+create_ndr -name b0_clock_spacing -spacing {M2:M7 *2}
+
+proc hot_clock_nets {} {
+    global a0_clock_slews eco_clock_slew_ps
+    set hot [dict create]
+    dict for {name slew} [clock_net_slews] {
+        set before [dict get $a0_clock_slews $name]
+        if {$slew > $eco_clock_slew_ps && $slew > $before + 0.05} { dict set hot $name [list $before $slew] }
+    }
+    return $hot
+}
+
+# Bounding box of a shape list's segments, grown by a margin
+proc shapes_box {shapes margin} {
+    set box {}
+    foreach entry $shapes {
+        if {[lindex $entry 0] eq "via"} continue
+        lassign $entry - x0 y0 x1 y1
+        if {$box eq ""} { set box [list $x0 $y0 $x1 $y1]; continue }
+        lassign $box a0 b0 a1 b1
+        set box [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+    }
+    if {$box eq ""} { return {} }
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+}
+
+# Length in dbu over which two shape lists run side by side on one layer
+# within the gap
+proc side_by_side {clock_shapes shapes gap} {
+    set run 0
+    foreach a $clock_shapes {
+        if {[lindex $a 0] eq "via"} continue
+        lassign $a layer ax0 ay0 ax1 ay1
+        foreach b $shapes {
+            if {[lindex $b 0] ne $layer} continue
+            lassign $b - bx0 by0 bx1 by1
+            set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
+            set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
+            if {$gap_x < 0 && $gap_y >= 0 && $gap_y <= $gap} {
+                incr run [expr {-$gap_x}]
+            } elseif {$gap_y < 0 && $gap_x >= 0 && $gap_x <= $gap} {
+                incr run [expr {-$gap_y}]
+            }
+        }
+    }
+    return $run
+}
+
+# Signal nets whose wire is not A0's: new nets and those routed again
+proc eco_wired_nets {} {
+    global a0_wire_marks
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {CLOCK POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        if {[dict exists $a0_wire_marks $name] && [dict get $a0_wire_marks $name] eq [wire_mark $net]} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Rounds of the clock-net pass on a fresh extraction; returns the number of
+# nets routed again
+proc clock_pass {label} {
+    global eco_clock_passes eco_clock_gap_um eco_clock_run_um clock_wire_shapes dbu report_dir eco_name \
+        route_end_iteration
+    set block [ord::get_db_block]
+    set gap [expr {round($eco_clock_gap_um * $dbu)}]
+    set least_run [expr {round($eco_clock_run_um * $dbu)}]
+    set spaced 0
+    read_constraints
+    extract
+    for {set pass 1} {$pass <= $eco_clock_passes} {incr pass} {
+        set hot [hot_clock_nets]
+        if {![dict size $hot]} break
+        set candidates {}
+        foreach net [eco_wired_nets] {
+            set shapes [wire_shapes [$net getWire]]
+            lappend candidates [list $net $shapes [shapes_box $shapes 0]]
+        }
+        set neighbours [dict create]
+        dict for {name slews} $hot {
+            set clock_shapes [dict get $clock_wire_shapes $name]
+            lassign [shapes_box $clock_shapes $gap] cx0 cy0 cx1 cy1
+            set found 0
+            foreach candidate $candidates {
+                lassign $candidate net shapes box
+                if {$box eq ""} continue
+                lassign $box x0 y0 x1 y1
+                if {$x1 < $cx0 || $x0 > $cx1 || $y1 < $cy0 || $y0 > $cy1} continue
+                if {[side_by_side $clock_shapes $shapes $gap] < $least_run} continue
+                dict set neighbours [$net getName] $net
+                incr found
+            }
+            puts [format "b0 eco: clock pass %s %d, %s at %.2f ps (A0 %.2f), %d ECO nets beside it" \
+                      $label $pass $name [lindex $slews 1] [lindex $slews 0] $found]
+        }
+        if {![dict size $neighbours]} {
+            puts "b0 eco: clock pass $label $pass, no ECO net beside the hot clock nets"
+            break
+        }
+        global_route -start_incremental
+        set ndr [$block findNonDefaultRule b0_clock_spacing]
+        foreach net [dict values $neighbours] {
+            set touch [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $net setNonDefaultRule $ndr
+            odb::dbWire_destroy [$net getWire]
+            $net setDoNotTouch $touch
+        }
+        puts "b0 eco: clock pass $label $pass, [dict size $neighbours] nets routed again with twice the spacing"
+        incr spaced [dict size $neighbours]
+        global_route -end_incremental
+        set drc_report [file join $report_dir ${eco_name}_drc.rpt]
+        file delete -force $drc_report
+        detailed_route -droute_end_iter $route_end_iteration -verbose 0 -output_drc $drc_report
+            read_constraints
+        extract
+    }
+    set hot [hot_clock_nets]
+    dict for {name slews} $hot {
+        puts [format "b0 eco: clock pass %s, %s still at %.2f ps at SS (A0 %.2f)" $label $name \
+                  [lindex $slews 1] [lindex $slews 0]]
+    }
+    return $spaced
+}
+
+# Setup and hold on the routed layout; see "Setup on the routed layout"
+proc routed_repair {} {
+    global rules eco_routed_rounds eco_setup_margin eco_hold_margin
+    read_constraints
+    repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds $eco_routed_rounds \
+        -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_design -all_gains
+}
+
+# ----------------------------------------------------------------------
 # Setup on the routed layout
 # ----------------------------------------------------------------------
 
@@ -398,9 +655,7 @@ proc check_spaced_nets {nets} {
 # every round that gains at all. With limits repaired in them too, every
 # round lost setup and was undone; with only large gains kept, the rounds
 # stopped at -10.9 ps.
-read_constraints
-repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds $eco_routed_rounds \
-    -hold_margin $eco_hold_margin -skip_design -all_gains
+routed_repair
 # Slew once more on the routed wires: the slew repair's own buffers had
 # inputs up to 154 ps, on nets that the router drew longer than estimated
 # (run R13). Limits are repaired alone, the changed nets routed again, and
@@ -423,16 +678,14 @@ for {set pass 1} {$pass <= $eco_slew_passes} {incr pass} {
     if {$pass == 1} { space_port_nets $spaced_nets }
     set drc_count [reroute $round_cells [expr {$eco_rounds + $pass}]]
     if {$pass == 1} { check_spaced_nets $spaced_nets }
-    read_constraints
-    repair_routed_timing -extract_args [list -ext_model_file $rules] -rounds $eco_routed_rounds \
-        -hold_margin $eco_hold_margin -skip_design -all_gains
+    routed_repair
     read_constraints
     extract
-    set left [slew_violations]
+    set left [slew_violations 1]
     free_test_ports
-    set left_free [slew_violations]
+    set left_free [slew_violations 1]
     read_constraints
-    puts "b0 eco: slew pass $pass, $left pins over the limit, $left_free with the test ports free"
+    puts "b0 eco: slew pass $pass, $left data pins over the limit, $left_free with the test ports free"
     if {$left + $left_free == 0} break
 }
 
@@ -472,13 +725,17 @@ proc slow_data_nets {} {
     return [dict values $nets]
 }
 
-set slow_nets [slow_data_nets]
-puts "b0 eco: [llength $slow_nets] data nets still over their limit: [lmap net $slow_nets {$net getName}]"
-if {[llength $slow_nets]} {
+# Repeaters for the data nets still over their limit; the label names the
+# routing round
+proc repeat_slow_nets {label} {
+    global eco_repeater_cell dbu repeater_index
+    set block [ord::get_db_block]
+    set slow_nets [slow_data_nets]
+    puts "b0 eco: [llength $slow_nets] data nets still over their limit: [lmap net $slow_nets {$net getName}]"
+    if {![llength $slow_nets]} return
     set round_cells [placement_snapshot]
     global_route -start_incremental
     set repeater_master [[ord::get_db] findMaster $eco_repeater_cell]
-    set index 0
     foreach net $slow_nets {
         set driver {}
         set loads {}
@@ -491,28 +748,50 @@ if {[llength $slow_nets]} {
         lassign [$driver getLocation] dx dy
         set x [expr {round(($dx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0)}]
         set y [expr {round(($dy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0)}]
-        set name "b0_repeater_$index"
+        set name "b0_repeater_$repeater_index"
         set repeater [odb::dbInst_create $block $repeater_master $name]
         set output [odb::dbNet_create $block "${name}_net"]
         [$repeater findITerm A] connect $net
         [$repeater findITerm Y] connect $output
+        # A register of the clock tree is don't-touch for its master and
+        # place; its data pin may move to the repeater
         foreach iterm $loads {
+            set inst [$iterm getInst]
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $iterm disconnect
             $iterm connect $output
+            $inst setDoNotTouch $touch
         }
         $repeater setLocation $x $y
         $repeater setPlacementStatus PLACED
         puts [format "b0 eco: %s takes %d loads of %s at (%.1f, %.1f)" $name [llength $loads] [$net getName] \
                   [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        incr index
+        incr repeater_index
     }
     global_connect
     legalize $round_cells
-    set drc_count [reroute $round_cells repeaters]
+    reroute $round_cells $label
     read_constraints
     extract
-    puts "b0 eco: after the repeaters, [slew_violations] pins over the limit"
+    puts "b0 eco: after the repeaters of $label, [slew_violations 1] data pins over the limit"
 }
+set repeater_index 0
+repeat_slow_nets repeaters
+
+# ----------------------------------------------------------------------
+# Last rounds: clock nets and setup
+# ----------------------------------------------------------------------
+
+# The clock pass, then repeaters for the data nets that its spaced wires
+# left over their limit. Routed repair after the pass gained nothing in any
+# trial of R31 (setup -3.80 ps in three turns).
+set spaced [clock_pass last]
+if {$spaced} { repeat_slow_nets last }
+read_constraints
+extract
+set hot [hot_clock_nets]
+puts "b0 eco: [dict size $hot] clock nets over $eco_clock_slew_ps ps and over A0's reading at the end"
 
 set drc_report [file join $report_dir ${eco_name}_drc.rpt]
 file delete -force $drc_report
@@ -522,6 +801,14 @@ set channel [open $drc_report]
 set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 puts "b0 eco: routed repair, router DRC violations $drc_count"
+
+set changed_clocks [changed_clock_wires]
+if {[llength $changed_clocks]} {
+    puts "b0 eco: error, [llength $changed_clocks] clock nets have other wires than A0's: [lrange $changed_clocks 0 4]"
+    exit 1
+}
+dict for {name type} $clock_wire_types { [$block findNet $name] setWireType $type }
+puts "b0 eco: every clock net has A0's wire"
 
 # ----------------------------------------------------------------------
 # Fill and save
