@@ -364,17 +364,18 @@ B0 models therefore carry at most 75 ps as the transition limit of their
 input pins. Hold uncertainty is no part of a timing model, so the chip
 applies B0's 10 ps in its own constraints.
 
-The ECO adds 2,652 cells, resizes 1,438 and moves 370 of A0's 168,794
-instances without fill and decap, with the largest move 4.480 um. The
-disturbance check (``make own-eco-disturbance``) counts 4,411 disturbed
-instances, 2.61% (run R30, commit 9d44e09). Macros, pins, the power grid,
-the clock tree and the scan order are A0's.
+The ECO adds 2,676 cells, resizes 1,370 and moves 247 of A0's 168,794
+instances without fill and decap, with the largest move 2.391 um, 2.54% of
+them (the ECO's own count, run R31, commit 2f0ce1d). Macros, pins, the
+power grid, the scan order and the clock tree are A0's, the clock nets'
+wires included, shape for shape.
 
-The figures of this section come from the build in ``build/handoff/b0``,
-whose database is named with its checksum in the source line of each table.
-That database is the ECO's result of run R30, and the tables are written
-again by ``make handoff-report-b0`` whenever the ECO changes it. The
-report reads the models at the conditions of section 9.1.
+The figures of this section come from the views of that ECO's database,
+written by flow/views.tcl in a build folder of run R31 and read from
+``build/handoff/b0_r31``; the database is named with its checksum in the
+source line of each table. ``make handoff-report-b0`` writes the tables
+again from ``build/handoff/b0``. The report reads the models at the
+conditions of section 9.1.
 
 10.2 Pins
 ---------
@@ -388,11 +389,12 @@ pins, and the two tables are equal.
 -----------
 
 Table 12 gives the B0 insertion delays and minimum periods. The ECO keeps
-A0's clock tree, and the insertion delays lie within 2.4 ps of Table 7. The
-minimum period of ``clk`` at SS is 836.5 ps in the B0 model against A0's
-832.7 ps. The B0 model thus misses the 833 ps period by 3.5 ps, as the
-ECO's own timing of the layout does (-3.46 ps). The sign-off command's
-reading of B0 is given in the README.
+A0's clock tree with its wires, and the insertion delays of ``clk`` lie
+3.0 to 5.8 ps above Table 7, from the ECO's wires beside the tree's. The
+minimum period of ``clk`` at SS is 841.8 ps in the B0 model against A0's
+832.7 ps: **the B0 models miss the 833 ps period by 8.8 ps**, as the ECO's
+own timing of the layout does (-8.78 ps), and B0 is not signed off
+(signoff/pending). A chip timed with these models does not meet 1.2 GHz.
 
 .. include:: handoff/b0_clocks.rst
 
@@ -400,8 +402,8 @@ reading of B0 is given in the README.
 ---------------------
 
 Table 13 gives the B0 interface timing in the form of Table 8. The
-longest output delay of ``tlb_*`` grows by 47.2 ps at SS, 27.8 ps at TT
-and 15.1 ps at FF, and every other figure lies within 13 ps of Table 8.
+longest output delay of ``tlb_*`` grows by 48.0 ps at SS, 30.4 ps at TT
+and 17.4 ps at FF, and every other figure lies within 13 ps of Table 8.
 The output path behind the growth was not read.
 
 .. include:: handoff/b0_timing.rst
