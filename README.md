@@ -35,39 +35,45 @@ from rst_n is bounded to one core period. The records are
 [runs/r30_counts_and_reset_bound.rst](runs/r30_counts_and_reset_bound.rst)
 and [runs/runs.rst](runs/runs.rst).
 
-Both revisions were laid out again on this RTL within the outline fixed
-at RTL freeze (run R30): A0 by the flow of commit 16abab3, and B0 by the
-ECO of commit 9d44e09 on A0's routed database.
+**No revision is signed off.** The requirements sign the design off on one
+`make signoff` from a clean checkout that gives SIGNOFF PASS for both
+configurations with every own check passing. That run has not been made
+on this RTL; the sign-off runs below were started by hand.
 
-**A0 is signed off.** The flow gives setup +0.31 ps at SS after the
-repair of the routed layout, hold +5.98 ps at FF, worst clock pin 59.5 ps
-and no router marker. The whole sign-off run on it (`signoff run
-signoff/pwc.toml -j 7 --record`, 2 h 29 min, at commit 16abab3) gave
-**SIGNOFF PASS**: 28 checks passed, none failed, and frozen, antenna,
-rebuilt, levels, faults and record had nothing to judge. Setup is +2.72 ps
-and hold +1.91 ps; the constraint audits sdc, constrained and exceptions
-pass with the bound on every rst_n path. The function checks in that run
+**A0** is the flow's layout of commit 16abab3 within the outline fixed at
+RTL freeze (run R30, [runs/r30_counts_and_reset_bound.rst](runs/r30_counts_and_reset_bound.rst)).
+The flow gives setup +0.31 ps at SS after the repair of the routed layout,
+hold +5.98 ps at FF, worst clock pin 59.5 ps and no router marker. The
+whole sign-off command run on it by hand (`signoff run signoff/pwc.toml
+-j 7 --record`, 2 h 29 min) gave **SIGNOFF PASS**: 28 checks passed, none
+failed, and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge. Setup is +2.72 ps and hold +1.91 ps; the function checks
 read bench 16 of 16, coverage 99.24% of lines and 99.12% of branches, and
 mutants 29 of 30 and 19 of 20 in control. Every own check of `make
-own-checks` passes on this A0, and CI's layout steps were run one by one
-on it (route gate, first stages, equivalence with the RTL, floorplan,
-scan, Vt mix, bumps).
+own-checks` passes on it, and its hand-off models meet both periods
+(`clk` 832.7 ps at SS).
 
-**B0** is the ECO on that A0 within its bounds: 2,652 cells added, 1,438
-resized and 370 moved, 2.61% of A0's 168,794 instances, with the largest
-move 4.48 um and no router marker. B0 is proved equal to A0's routed
-netlist and to the RTL, its hold cells take 2.22% of cell area and SLVT
-23.58% of cells. The ECO's own timing reads setup -3.46 ps at SS, hold
-+2.39 ps at FF with 10 ps of uncertainty (15 ps into the macros), and two
-clock pins of one gate copy's net at 60.45 and 60.48 ps, on the frozen
-tree. The whole sign-off run on it (`signoff run
-signoff/pwc_b0.toml -j 7 --record`, 2 h 39 min, on the ECO of 9d44e09) gave
-**SIGNOFF PASS**: 29 checks passed, frozen among them, none failed, and
-antenna, rebuilt, levels, faults and record had nothing to judge. Setup
-is +4.47 ps and hold +2.63 ps with 10 ps of hold uncertainty, and every
-data pin is within 75 ps and every clock pin within 60 ps in the
-sign-off command's reading. **Both revisions are signed off on the
-repaired RTL.**
+**B0** is the ECO of commit 2f0ce1d on that A0 (run R31,
+[runs/r31_b0_frozen_tree.rst](runs/r31_b0_frozen_tree.rst)). It keeps
+A0's clock tree with its wires, each clock net's wire shape for shape
+A0's (the ECO checks this), and stays within its bounds: 2,676 cells
+added, 1,370 resized and 247 moved, 4,224 of A0's 168,794 instances
+disturbed (2.50%), with the largest move 2.39 um and no router marker. The ECO's own timing reads
+hold +2.72 ps at FF with 10 ps of uncertainty (15 ps into the macros), no
+data pin over 75 ps and no clock pin over 60 ps, and **setup -8.78 ps at
+SS**. B0's hand-off models share that timing: **`clk` needs 841.8 ps at
+SS** (`make handoff-period` fails), so a chip timed with them misses
+1.2 GHz. Every own check of B0 passes on its DEF, run piece by piece
+rather than as one `make own-checks-b0`: the clock-tree slew at every pin
+in the three modes and at the three corners (worst 59.4 ps at SS), B0's
+limits at SS and FF with no instance failing, floorplan, scan chains,
+reserved stripes, hold cells (2.23%) and SLVT share (23.61%); B0 is proved
+equal to A0's routed netlist and to the RTL.
+B0 has not been through the sign-off command; R30's B0 (ECO of 9d44e09),
+whose router moved 206 of the tree's 2,518 clock nets, had SIGNOFF PASS by
+hand, but its own clock-slew check fails (61.8 ps at SS) and its models
+need 836.5 ps. B0's miss of the period stands in
+[signoff/pending](signoff/pending).
 
 The last revision signed off before these repairs is the A0 of commit
 5f0ecec: `make signoff SIGNOFF_RECORD=1` in a clean clone gave SIGNOFF
@@ -77,22 +83,22 @@ PASS for `signoff/pwc.toml` (run R25,
 The following table gives each target against what was measured on the
 present revisions. Figures marked flow are the flow's own or the ECO's
 own; figures marked sign-off come from the sign-off command on the same
-layout.
+layout, run by hand.
 
-| target | specification | A0 (R30, flow of 16abab3) | B0 (R30, ECO of 9d44e09) |
+| target | specification | A0 (R30, flow of 16abab3) | B0 (R31, ECO of 2f0ce1d) |
 |---|---|---|---|
-| setup at SS, func | 833 ps, WNS at or above 0 | +2.72 ps (sign-off); +0.31 ps, TNS 0 (flow) | +4.47 ps (sign-off); -3.46 ps (ECO) |
-| hold | 0 with 5 ps (A0), 10 ps (B0) uncertainty | +1.91 ps, every mode and corner (sign-off); +5.98 ps at FF (flow) | +2.63 ps, every mode and corner (sign-off); +2.39 ps at FF (ECO) |
-| data-net transition | 100 ps (A0), 75 ps (B0) | electrical passes in every mode and corner (sign-off) | electrical passes in every mode and corner (sign-off); 0 data pins over 75 ps (ECO) |
-| clock-net transition | 60 ps at every tree pin | 59.3 ps worst at SS (own check, every mode); clocks pass (sign-off, 45.1 ps at TT) | clocks and electrical pass (sign-off, 44.8 ps at TT); 2 pins at 60.45 and 60.48 ps at SS in the ECO's own timing, frozen tree |
-| router DRC | none | 0 markers (flow); routing and drc pass (sign-off) | 0 markers (ECO); routing and drc pass (sign-off) |
-| constraints | specification's budgets, every path bounded | sdc, constrained and exceptions pass (sign-off) | same constraints with B0's limits; sdc, constrained and exceptions pass (sign-off) |
+| setup at SS, func | 833 ps, WNS at or above 0 | +2.72 ps (sign-off); +0.31 ps, TNS 0 (flow) | -8.78 ps, TNS -0.062 ns (ECO; open); models need 841.8 ps (open); sign-off not run |
+| hold | 0 with 5 ps (A0), 10 ps (B0) uncertainty | +1.91 ps, every mode and corner (sign-off); +5.98 ps at FF (flow) | +2.72 ps at FF, 15 ps into the macros (ECO); sign-off not run |
+| data-net transition | 100 ps (A0), 75 ps (B0) | electrical passes in every mode and corner (sign-off) | no data pin over 75 ps in either set of modes (ECO); sign-off not run |
+| clock-net transition | 60 ps at every tree pin | 59.3 ps worst at SS (own check, every mode); clocks pass (sign-off, 45.1 ps at TT) | 59.4 ps worst at SS (own check, every mode and corner); sign-off not run |
+| router DRC | none | 0 markers (flow); routing and drc pass (sign-off) | 0 markers (ECO); sign-off not run |
+| constraints | specification's budgets, every path bounded | sdc, constrained and exceptions pass (sign-off) | same constraints with B0's limits; sign-off not run |
 | outline | die 400.788 x 267.300 um, fixed at RTL freeze | 400.788 x 267.300 um, 56.48% at the first placement | outline of A0 |
-| static drop | 3% per rail | 10.35 mV, 1.64% (sign-off) | 10.35 mV, 1.64% (sign-off) |
-| B0 bounds | at most 5% of instances, 5 um | not applicable | 2.61%, largest move 4.48 um (own check); proved equal to A0 and to the RTL |
-| hold cells | under 7% of cell area at B0 | 1.84% | 2.22% |
-| SLVT share | at most 25% of cells | 23.74% | 23.58% |
-| size | about 80,000 instances | 94,031 synthesized cells; 157,199 standard cells routed, 168,762 with taps (open) | 159,851 standard cells, 171,414 with taps |
+| static drop | 3% per rail | 10.35 mV, 1.64% (sign-off) | grid of A0; sign-off not run |
+| B0 bounds | at most 5% of instances, 5 um | not applicable | 2.50%, largest move 2.39 um (own check); proved equal to A0 and to the RTL |
+| hold cells | under 7% of cell area at B0 | 1.84% | 2.23% |
+| SLVT share | at most 25% of cells | 23.74% | 23.61% |
+| size | about 80,000 instances | 94,031 synthesized cells; 157,199 standard cells routed, 168,762 with taps (open) | 159,875 standard cells, 171,438 with taps |
 | function | bench, 90% coverage, 26 of 30 and 14 of 20 mutants | bench 16 of 16, coverage 99.24% / 99.12%, mutants 29 of 30, 19 of 20 (sign-off) | same RTL |
 | walk rate, lock-step layout | min(1, WALKERS/32) = 0.5 walks/cycle | 0.572 (bench) | same RTL |
 | hit latency per level | at most 8 cycles | 7 cycles (bench) | same RTL |
@@ -155,24 +161,26 @@ hold-cell area, and a check that no lockup latch or scan output takes a
 synchronizer's first stage. It ends with a count of passed and failed steps, and a
 line that stops before each of its steps has given a result fails. Each
 check written here is also run once on a bad input from `tests/cases/`,
-the B0 disturbance check and the hand-off report included. The B0 ECO
+the B0 disturbance check, B0's clock-slew check and the hand-off report
+and period check included. The B0 ECO
 itself and its proofs, and the sign-off command's early run on the placed
 layout (about 15 minutes), are left to `make signoff`. In a clean clone
-with an empty HOME, CI last passed all 31 steps at commit 3500b65 in
-1,651 s. The commits of R30 change the RTL, the constraints, the flow and
-the ECO, and CI has not been run in a clean clone since; its layout
-steps were run one by one in the build of R30, its four-state reset,
-random-start and proof steps on their own, and its sign-off function
-checks within the whole sign-off run on A0. All passed.
+of commit a2ddba4 with an empty HOME, CI passed all 33 steps in 1,634 s;
+later commits change the README only.
 
 `make signoff` rebuilds both revisions from a clean checkout: A0 to GDS,
 the B0 ECO on A0's routed database, and the hand-off views of both. It
 then runs the whole sign-off command on A0 (`signoff/pwc.toml`) and on B0
 (`signoff/pwc_b0.toml`), one after the other, and beside them, on cores of
-their own (`OWN_CPUS`, `OWN_THREADS`), every own check of A0's layout, the
-own checks of B0's DEF (`make own-checks-b0`) and, from d252fe7 on, the
-sign-off command's early run on the placed DEF. Before them it proves B0
-equal to A0 and to the RTL and counts B0's disturbance of A0.
+their own (`OWN_CPUS`, `OWN_THREADS`), every own check of A0's layout,
+the same checks of B0's layout (`make own-checks-b0`: the clock-tree slew
+at every pin, mode and corner with B0's constraints, B0's limits with no
+instance failing, floorplan, scan chains, reserved stripes, hold-cell
+area and SLVT share) and, from d252fe7 on, the sign-off command's early
+run on the placed DEF. Before them it proves B0 equal to A0 and to the
+RTL, counts B0's disturbance of A0, and checks that every corner's
+hand-off timing model of each revision meets the functional periods
+(`make handoff-period`).
 `SIGNOFF_JOBS` sets the sign-off command's cores (10 unless given). With
 `SIGNOFF_RECORD=1` the runs write their figures to `runs/signoff.csv`;
 without it, the record check compares them with that file. With
@@ -184,9 +192,8 @@ check still compares with `runs/signoff.csv`. In R25 (clean clone of
 audits of the three modes, which run on one core each for about 2 h 15 min
 after the extraction. In R30 the two whole runs were started by hand,
 one after the other with `-j 7`, and took 2 h 29 min on A0 and 2 h 39 min
-on B0, the routing check and the constraint audits being the longest;
-`make signoff` itself was not run, and the B0 that it would rebuild
-was not compared with R30's.
+on B0, the routing check and the constraint audits being the longest.
+`make signoff` has not been run on the present RTL or ECO.
 
 | target | what it does |
 |---|---|
@@ -203,7 +210,8 @@ was not compared with R30's.
 | `make handoff-report-a0`, `-b0` | the integration tables of doc/handoff from a revision's views |
 | `make signoff` | both revisions, both sign-off runs, the own checks |
 | `make own-checks`, `own-checks-cases` | the own checks of A0's layout, and their bad cases |
-| `make own-checks-b0` | hold-cell area, SLVT share and reserved stripes on B0's DEF |
+| `make own-checks-b0` | the own checks of A0's layout on B0's: clock-tree slew at every mode and corner, B0's limits, floorplan, scan, reserved stripes, hold-cell area, SLVT share |
+| `make handoff-period`, `handoff-period-case` | each revision's timing models against the periods of constraints/func.sdc, and a model that needs 840 ps |
 | `make picture`, `make image` | the README's picture, and the placed and routed density pictures |
 | `make early` | the sign-off command's early run on the placed DEF |
 | `make equivalence` | A0's routed netlist against the RTL |
