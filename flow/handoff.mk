@@ -11,6 +11,7 @@ HANDOFF_ROLE_ss := slow
 HANDOFF_ROLE_tt := typical
 HANDOFF_ROLE_ff := fast
 HANDOFF_SCRIPTS := flow/views.tcl flow/settings.tcl
+HANDOFF_EXTRACT_SCRIPTS := checks/final_extract.tcl flow/settings.tcl
 HANDOFF_LAYOUT   = VIEW_THREADS=$(FLOW_THREADS) $(LAYOUT) flow/views.tcl
 
 # ----------------------------------------------------------------------
@@ -46,17 +47,32 @@ $(HANDOFF_DIR)/$(1)/sources.sha256: $(2) $(3)
 	@mkdir -p $$(@D)
 	sha256sum $$^ > $$@
 
-$(addprefix $(HANDOFF_DIR)/$(1)/pwc_top,.lef .def .v $(HANDOFF_CORNERS:%=_%.spef)) &: \
+$(addprefix $(HANDOFF_DIR)/$(1)/pwc_top,.lef .def .v) &: \
         $(HANDOFF_DIR)/$(1)/pwc_top.odb $(HANDOFF_SCRIPTS)
 	VIEW_DIR=$(abspath $(HANDOFF_DIR)/$(1)) VIEW_DATABASE=$(abspath $(HANDOFF_DIR)/$(1)/pwc_top.odb) \
 	    VIEW_KIND=layout $(HANDOFF_LAYOUT) > $(HANDOFF_DIR)/$(1)/layout.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$(1)/layout.log; exit 1; }
+
+# The parasitics of the hand-off DEF, extracted as the own checks' are;
+# the kit has one RC set, so each corner's SPEF is the same
+$(addprefix $(HANDOFF_DIR)/$(1)/pwc_top,$(HANDOFF_CORNERS:%=_%.spef)) &: \
+        $(HANDOFF_DIR)/$(1)/pwc_top.def $(HANDOFF_EXTRACT_SCRIPTS)
+	FINAL_DEF=$(HANDOFF_DIR)/$(1)/pwc_top.def FINAL_SPEF=$(HANDOFF_DIR)/$(1)/pwc_top_extracted.spef \
+	    CHECK_THREADS=$(FLOW_THREADS) $(LAYOUT_CHECK) checks/final_extract.tcl \
+	    > $(HANDOFF_DIR)/$(1)/extract.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(1)/extract.log; rm -f $(HANDOFF_DIR)/$(1)/pwc_top_extracted.spef; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(HANDOFF_DIR)/$(1)/pwc_top_extracted.spef $(HANDOFF_DIR)/$(1)/pwc_top_$$$$corner.spef || exit 1; \
+	done
+	rm -f $(HANDOFF_DIR)/$(1)/pwc_top_extracted.spef
 endef
 
 # $(1) revision, $(2) corner, $(3) functional constraint files
 define handoff_timing
-$(HANDOFF_DIR)/$(1)/pwc_top_$(2).lib: $(HANDOFF_DIR)/$(1)/pwc_top.odb $(HANDOFF_SCRIPTS) $(SDC_FILES) $(3)
+$(HANDOFF_DIR)/$(1)/pwc_top_$(2).lib: $(HANDOFF_DIR)/$(1)/pwc_top.odb $(HANDOFF_DIR)/$(1)/pwc_top_$(2).spef \
+        $(HANDOFF_SCRIPTS) $(SDC_FILES) $(3)
 	VIEW_DIR=$(abspath $(HANDOFF_DIR)/$(1)) VIEW_DATABASE=$(abspath $(HANDOFF_DIR)/$(1)/pwc_top.odb) \
+	    VIEW_SPEF=$(abspath $(HANDOFF_DIR)/$(1)/pwc_top_$(2).spef) \
 	    VIEW_KIND=timing VIEW_CORNER=$(HANDOFF_ROLE_$(2)) VIEW_SDC="$(abspath $(3))" \
 	    $(HANDOFF_LAYOUT) > $(HANDOFF_DIR)/$(1)/timing_$(2).log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$(1)/timing_$(2).log; exit 1; }
@@ -64,8 +80,10 @@ endef
 
 # $(1) revision, $(2) mode, $(3) the mode's constraint files
 define handoff_constraints
-$(HANDOFF_DIR)/$(1)/pwc_top_$(2).sdc: $(HANDOFF_DIR)/$(1)/pwc_top.odb $(HANDOFF_SCRIPTS) $(SDC_FILES) $(3)
+$(HANDOFF_DIR)/$(1)/pwc_top_$(2).sdc: $(HANDOFF_DIR)/$(1)/pwc_top.odb $(HANDOFF_DIR)/$(1)/pwc_top_ss.spef \
+        $(HANDOFF_SCRIPTS) $(SDC_FILES) $(3)
 	VIEW_DIR=$(abspath $(HANDOFF_DIR)/$(1)) VIEW_DATABASE=$(abspath $(HANDOFF_DIR)/$(1)/pwc_top.odb) \
+	    VIEW_SPEF=$(abspath $(HANDOFF_DIR)/$(1)/pwc_top_ss.spef) \
 	    VIEW_KIND=constraints VIEW_MODE=$(2) VIEW_SDC="$(abspath $(3))" \
 	    $(HANDOFF_LAYOUT) > $(HANDOFF_DIR)/$(1)/constraints_$(2).log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$(1)/constraints_$(2).log; exit 1; }

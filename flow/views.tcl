@@ -25,22 +25,6 @@ foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
 read_db $database
 
 # ----------------------------------------------------------------------
-# Parasitics of the routed wires
-# ----------------------------------------------------------------------
-
-# The platform's rules hold one model, so the extraction does not depend
-# on the corner and every corner's SPEF is the same. Rules with more models
-# would need one extraction a corner.
-set rules [file join $platform_dir rcx_patterns.rules]
-set channel [open $rules]
-set models [regexp -all -line {^DensityModel\s+\d+} [read $channel]]
-close $channel
-if {$models != 1} {
-    error "views: $rules holds $models extraction models, one was expected"
-}
-extract_parasitics -for_timing -ext_model_file $rules
-
-# ----------------------------------------------------------------------
 # Layout views
 # ----------------------------------------------------------------------
 
@@ -88,12 +72,23 @@ if {$view_kind eq "layout"} {
 
     write_def [file join $view_dir pwc_top.def]
     write_verilog [file join $view_dir pwc_top.v]
-    foreach name [dict values $corner_name] {
-        write_spef [file join $view_dir pwc_top_$name.spef]
-    }
-    puts "views: LEF, DEF, netlist and SPEF in $view_dir"
+    puts "views: LEF, DEF and netlist in $view_dir"
     exit 0
 }
+
+# ----------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------
+
+# Constraints and models are timed with the hand-off SPEF of their corner
+# (VIEW_SPEF), which checks/final_extract.tcl extracts from the hand-off
+# DEF with the same extractor, rules and via resistances as the sign-off
+# command's parasitics: the views then give the timing that the layout is
+# signed off with.
+if {![info exists ::env(VIEW_SPEF)] || ![file exists $::env(VIEW_SPEF)]} {
+    error "views: no hand-off SPEF (VIEW_SPEF) for the $view_kind view"
+}
+read_spef $::env(VIEW_SPEF)
 
 # ----------------------------------------------------------------------
 # Constraints of one mode
