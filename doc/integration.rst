@@ -262,8 +262,13 @@ made from.
    ============ ===================================================================
 
 The Liberty views leave the port driving cells out so that the top's own
-drivers are not counted twice. The platform's extraction rules hold one
-model, so the SPEF files of SS, TT and FF are one extraction and are equal.
+drivers are not counted twice. The SPEF is extracted from the hand-off DEF
+with the extraction of the project's own layout checks
+(``checks/final_extract.tcl``), which uses the same extractor, rules and via
+resistances as the sign-off command's parasitics; the constraints and the
+models are timed with it, so that the views give the timing with which the
+layout is signed off. The platform's extraction rules hold one model, so
+the SPEF files of SS, TT and FF are one extraction and are equal.
 The timing models leave out path exceptions that name ``-through`` or ``-to``
 points (the hold exceptions between ``clk`` and ``ring_clk``, and those of
 the shift mode), so they can be tighter than the block's own timing on those
@@ -278,14 +283,18 @@ the specification, section 8.5.
 
 The A0 views are built by ``make handoff-a0`` from the routed database of the
 flow's final stage (``repair``) and the GDS streamed from it. The figures of
-this section come from that build in ``build/handoff/a0``, whose database is
-named with its SHA-256 checksum in the source line of each generated table.
+this section come from the views in ``build/handoff/a0`` of run R32, the
+A0 that ``make signoff`` rebuilt from a clean checkout of commit e950a86
+(the layout of R30, byte for byte), with the views written again by the
+view scripts of section 8. The database is named with its SHA-256 checksum
+in the source line of each generated table.
 Tables 6 to 10 are written by ``flow/handoff_report.py`` (``make
 handoff-report-a0``) from the hand-off folder and are not edited by hand. The
 report reads the Liberty tables at 20 ps of transition at the clock and data
 pins and 4 fF on each output, close to the conditions of the block's closure.
-A BUFx8 gives 21.5 ps at the clock pins at SS and 12.0 ps at FF on this
-build. The insertion delays, setup and hold of the tables move by about 3 ps
+A BUFx8 gave 21.5 ps at the clock pins at SS and 12.0 ps at FF on the
+views of run R12; it was not computed again for these views, whose clk
+pin loads 7.5 fF at SS and 8.0 fF at FF. The insertion delays, setup and hold of the tables move by about 3 ps
 for each 10 ps of clock transition.
 
 9.2 Pins
@@ -370,11 +379,12 @@ them (the ECO's own count, run R31, commit 2f0ce1d). Macros, pins, the
 power grid, the scan order and the clock tree are A0's, the clock nets'
 wires included, shape for shape.
 
-The figures of this section come from the views of that ECO's database,
-written by flow/views.tcl in a build folder of run R31 and read from
-``build/handoff/b0_r31``; the database is named with its checksum in the
-source line of each table. ``make handoff-report-b0`` writes the tables
-again from ``build/handoff/b0``. The report reads the models at the
+The figures of this section come from the views in ``build/handoff/b0``
+of run R32, the B0 that ``make signoff`` rebuilt from a clean checkout of
+commit e950a86 (the B0 of R31, byte for byte), with the views written
+again by the view scripts of section 8; the database is named with its
+checksum in the source line of each table. ``make handoff-report-b0``
+writes the tables from ``build/handoff/b0``. The report reads the models at the
 conditions of section 9.1.
 
 10.2 Pins
@@ -390,11 +400,14 @@ pins, and the two tables are equal.
 
 Table 12 gives the B0 insertion delays and minimum periods. The ECO keeps
 A0's clock tree with its wires, and the insertion delays of ``clk`` lie
-3.0 to 5.8 ps above Table 7, from the ECO's wires beside the tree's. The
-minimum period of ``clk`` at SS is 841.8 ps in the B0 model against A0's
-832.7 ps: **the B0 models miss the 833 ps period by 8.8 ps**, as the ECO's
-own timing of the layout does (-8.78 ps), and B0 is not signed off
-(signoff/pending). A chip timed with these models does not meet 1.2 GHz.
+2.9 to 6.6 ps above Table 7, from the ECO's wires beside the tree's. The
+minimum period of ``clk`` at SS is 829.7 ps in the B0 model against A0's
+826.5 ps; both meet the 833 ps period. The sign-off command reads B0's
+setup at +2.85 ps at SS (run R32). Timed with the router's own extraction,
+as the views were until run R32, B0's model needed 841.8 ps, as the ECO's
+own timing of the layout reads -8.78 ps: that extraction puts B0's worst
+register paths about 12 ps later than the sign-off's, and A0's about 6 ps
+later (832.7 ps).
 
 .. include:: handoff/b0_clocks.rst
 
@@ -402,8 +415,8 @@ own timing of the layout does (-8.78 ps), and B0 is not signed off
 ---------------------
 
 Table 13 gives the B0 interface timing in the form of Table 8. The
-longest output delay of ``tlb_*`` grows by 48.0 ps at SS, 30.4 ps at TT
-and 17.4 ps at FF, and every other figure lies within 13 ps of Table 8.
+longest output delay of ``tlb_*`` grows by 45.1 ps at SS, 32.2 ps at TT
+and 18.6 ps at FF, and every other figure lies within 13.5 ps of Table 8.
 The output path behind the growth was not read.
 
 .. include:: handoff/b0_timing.rst

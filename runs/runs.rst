@@ -55,6 +55,8 @@ macros included. Overflow and DRC count only once routing runs.
    R30   16abab3  sign-off A0 16         +2.72     0         +1.91 FF  0      0     64,499     168,762
    R30   9d44e09  sign-off B0 16         +4.47     0         +2.63 FF  0      0     n/a        171,414
    R31   2f0ce1d  B0 ECO      16         -8.78     -0.062    +2.72 FF  0      0     n/a        171,438
+   R32   e950a86  sign-off A0 16         +2.72     0         +1.91 FF  0      0     64,499     168,762
+   R32   e950a86  sign-off B0 16         +2.85     0         +3.68 FF  0      0     n/a        171,438
    ===== ======== =========== ========== ========= ========= ========= ====== ===== ========== ===========
 
 R27 to R29 are recorded in r27_defect_repairs.rst: R27 is the first
@@ -72,6 +74,11 @@ R31 is recorded in r31_b0_frozen_tree.rst: the own checks of B0 and
 the period check of the hand-off models, run on R30's B0, the B0 trials
 on R30's A0 with the clock nets' wires kept, and the B0 of 2f0ce1d (its
 row gives the ECO's own figures; no sign-off run was made on it).
+R32 is recorded in r32_clean_signoff.rst: ``make signoff`` from a clean
+checkout of e950a86, which rebuilt R30's A0 and R31's B0 byte for byte
+and ran the sign-off command whole on each (its rows give the sign-off
+command's figures), and the hand-off views timed with the sign-off's kind
+of extraction.
 R20 to R23 are recorded in r20_release11.rst: R20 the sign-off power
 check before and after the macro clock gates (its row gives the flow's
 figures of the first layout with the gates, A1), R21 the layout trials A1

@@ -34,18 +34,18 @@ pwc_b0,bench_walks,1144
 pwc_b0,bench_window_cycles,2000
 pwc_b0,bench_window_end_ns,4966
 pwc_b0,bench_window_start_ns,3298
-pwc_b0,cell_area_um2,22853.2
+pwc_b0,cell_area_um2,22856
 pwc_b0,core_area_um2,102843
 pwc_b0,die_area_um2,107131
 pwc_b0,excepted_endpoints,295
 pwc_b0,exceptions,19
-pwc_b0,hold_slack_ns,0.002631
+pwc_b0,hold_slack_ns,0.003678
 pwc_b0,max_delays_ns,5.831
 pwc_b0,period_ns,0.833
-pwc_b0,power_mw,98.4523
-pwc_b0,setup_slack_ns,0.004466
+pwc_b0,power_mw,98.5082
+pwc_b0,setup_slack_ns,0.002848
 pwc_b0,snoop_rate_pct,100
 pwc_b0,synth_cells,93999
 pwc_b0,timed_endpoints,153462
 pwc_b0,walk_rate_pct,114.4
-pwc_b0,wire_length_um,2.08194e+06
+pwc_b0,wire_length_um,2.08443e+06

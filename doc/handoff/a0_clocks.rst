@@ -9,10 +9,10 @@
    ======== ====== ================== ================== ===============
    clock    corner insertion min (ps) insertion max (ps) min period (ps)
    ======== ====== ================== ================== ===============
-   clk      SS     346.1              437.7              832.7
-   ring_clk SS     91.2               100.7              639.3
-   clk      TT     261.5              327.2              665.5
-   ring_clk TT     70.7               78.5               439.4
-   clk      FF     212.5              265.2              596.1
-   ring_clk FF     57.7               65.2               332.0
+   clk      SS     347.7              435.9              826.5
+   ring_clk SS     90.8               100.6              632.0
+   clk      TT     263.1              326.6              662.5
+   ring_clk TT     70.1               78.5               434.9
+   clk      FF     214.2              264.9              594.5
+   ring_clk FF     57.3               65.3               328.8
    ======== ====== ================== ================== ===============

@@ -9,19 +9,19 @@
    =============== ====== ======== ========== ========= =============== =============== ================
    ports           corner clock    setup (ps) hold (ps) output max (ps) output min (ps) output slew (ps)
    =============== ====== ======== ========== ========= =============== =============== ================
-   ``tlb_*``       SS     clk      21.0       319.5     715.6           471.9           20.4
-   ``snp_*``       SS     clk      -75.4      316.3     593.2           483.8           19.6
-   ``axi_*``       SS     clk      -124.2     312.0     599.5           478.7           19.6
-   ``ring_data_*`` SS     ring_clk 7.2        63.2      255.8           191.6           19.2
-   ``scan_*``      SS     clk      -78.7      305.4     702.8           502.7           20.2
-   ``tlb_*``       TT     clk      13.5       244.2     527.6           350.1           14.2
-   ``snp_*``       TT     clk      -70.4      239.7     439.9           361.5           13.4
-   ``axi_*``       TT     clk      -113.4     234.8     447.1           356.7           13.5
-   ``ring_data_*`` TT     ring_clk -1.9       52.9      183.3           140.9           13.2
-   ``scan_*``      TT     clk      -64.5      235.1     519.1           376.3           13.8
-   ``tlb_*``       FF     clk      13.7       204.7     424.2           278.4           11.2
-   ``snp_*``       FF     clk      -63.3      196.8     352.9           289.8           10.3
-   ``axi_*``       FF     clk      -100.6     195.6     358.1           286.0           10.5
-   ``ring_data_*`` FF     ring_clk -4.5       46.6      141.2           110.4           10.1
-   ``scan_*``      FF     clk      -53.8      194.6     413.1           302.3           10.6
+   ``tlb_*``       SS     clk      20.7       321.2     706.2           471.4           20.4
+   ``snp_*``       SS     clk      -76.7      316.8     588.2           481.2           19.6
+   ``axi_*``       SS     clk      -124.7     312.2     595.3           478.5           19.5
+   ``ring_data_*`` SS     ring_clk 9.8        62.4      255.7           189.8           19.2
+   ``scan_*``      SS     clk      -85.9      306.9     694.8           502.7           20.1
+   ``tlb_*``       TT     clk      13.6       245.8     520.7           350.4           14.2
+   ``snp_*``       TT     clk      -73.1      241.4     437.4           360.5           13.4
+   ``axi_*``       TT     clk      -115.0     235.5     445.1           357.2           13.5
+   ``ring_data_*`` TT     ring_clk 0.2        52.2      183.5           139.8           13.2
+   ``scan_*``      TT     clk      -70.3      236.7     514.0           377.1           13.8
+   ``tlb_*``       FF     clk      14.0       206.2     419.9           279.3           11.2
+   ``snp_*``       FF     clk      -64.6      198.2     351.6           289.8           10.3
+   ``axi_*``       FF     clk      -102.0     196.0     357.2           287.1           10.5
+   ``ring_data_*`` FF     ring_clk -2.8       46.2      141.5           109.7           10.2
+   ``scan_*``      FF     clk      -58.4      197.6     410.0           304.2           10.7
    =============== ====== ======== ========== ========= =============== =============== ================

@@ -2,7 +2,7 @@
 .. b0_stripes.rst: B0 reserved M7 stripes, generated
 .. ----------------------------------------------------------------------
 
-.. Written by flow/handoff_report.py from build/handoff/b0_r31, database pwc_top.odb (sha256 f549c15ff45f0805); not edited by hand.
+.. Written by flow/handoff_report.py from build/handoff/b0, database build/b0/b0.odb (sha256 f549c15ff45f0805); not edited by hand.
 
 .. table:: Table 15. B0 reserved M7 stripes
 
