@@ -172,9 +172,9 @@ check written here is also run once on a bad input from `tests/cases/`,
 the B0 disturbance check, B0's clock-slew check and the hand-off report
 and period check included. The B0 ECO
 itself and its proofs, and the sign-off command's early run on the placed
-layout (about 15 minutes), are left to `make signoff`. CI on the landing
-of commit e950a86 (a clean checkout with an empty HOME) passed all 33
-steps in 1,613 s.
+layout (about 15 minutes), are left to `make signoff`. In a clean clone
+of commit 4349ddc with an empty HOME, CI passed all 33 steps in 1,254 s;
+the later commit changes the README only.
 
 `make signoff` rebuilds both revisions from a clean checkout: A0 to GDS,
 the B0 ECO on A0's routed database, and the hand-off views of both. It
